@@ -1,0 +1,208 @@
+=================================
+Ofenpass-MCR integration notes
+=================================
+
+The unit is placed twice in the fabric element chip, each instance between the
+fabric receive block to its west and the unicast switch core to its east. Its
+outline is 670 by 225 um, derived in the specification from the cell
+estimates at the starting utilization, and it is fixed at RTL freeze. The
+unit routes M1 to M7 and takes its supply on M8 and M9, whose grid the chip
+provides as given below. Figures marked derived follow from the kit's data and
+the specification's estimates. None is measured.
+
+Edges and pin groups
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Edge
+     - Pin groups
+     - Notes
+   * - west
+     - ``mci_data``, ``mci_side``, ``mci_valid``, ``mci_ready``, ``pb_in``
+     - facing the fabric receive block. ``pb_in`` lies at the heights of the
+       partitions' feedthrough pins, on M4 and M6.
+   * - east
+     - ``pb_out``
+     - facing the unicast switch core, at the same heights as ``pb_in``
+   * - south
+     - ``eg0_*`` to ``eg3_*``, each with its ``egN_link_ready``
+     - in the link adapters' order, west to east, each group under its own
+       block (x = 74 to 213, 225 to 364, 376 to 515 and 527 to 666 um)
+   * - north
+     - AXI4-Lite, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - the scan pins of each partition lie above that partition
+
+Each top-level port has a buffer in a 4 um strip inside the west, south and
+east edges, or in the 5 um north strip. Input budgets assume a driver no
+weaker than ``BUFx2_ASAP7_75t_L`` and output budgets a load of at most 4 fF.
+The chip must meet the port budgets of the interface specification from its
+side of each pin.
+
+Link adapters
+=============
+
+Unit link 32N + l is link l of egress port N. An adapter raises
+``egN_link_ready[l]`` only while it can take at least two more whole cells,
+because at most two cells start on the link after the ready is seen low. It
+discards a copy whose beat 3 has both start and end of cell set (the bad-cell
+mark), and a copy cut off without its beat 3 by ``rst_n``.
+
+Clocks
+======
+
+``clk`` runs at 1.5625 GHz (640 ps) and ``axi_clk`` at 781.25 MHz (1,280 ps).
+Both come from the chip's clock generator with their rising edges aligned, so
+every second ``clk`` edge falls on an ``axi_clk`` edge. The unit times paths
+between them as synchronous single-cycle paths, so the chip must keep the two
+clocks from one source with their edges aligned at the unit's pins, within the
+unit's skew target of 120 ps. In ``shift`` both clock pins run at 10 ns.
+
+Resets
+======
+
+``rst_n`` (``clk``) and ``axi_rst_n`` (``axi_clk``) are active low and
+synchronous, each with a 320 ps input budget. Each may be asserted alone or
+with the other.
+
+===============  ====================  ===========================================
+Reset            Minimum length        Resets
+===============  ====================  ===========================================
+``rst_n``        16 ``clk`` cycles     every partition and the top's stations
+``axi_rst_n``    8 ``axi_clk`` cycles  the AXI bridge
+===============  ====================  ===========================================
+
+The tables are not reset, so after power-up software writes every group and
+subset entry that traffic can reach before it sends traffic. The cycle counts
+at which each level enters and leaves reset, and the behaviour of every port
+meanwhile, are in the interface specification.
+
+Passing bus
+===========
+
+The chip's 576-bit unicast passing bus enters at ``pb_in`` on the west edge
+and leaves at ``pb_out`` on the east edge exactly two ``clk`` cycles later.
+These are the two pipeline flops that the bus owner's specification fixes for
+this unit, ``u_pb_stage1`` in the channel between blocks 0 and 1 and
+``u_pb_stage2`` in the channel between blocks 2 and 3. Both are instances in
+the unit's top, and they have no reset. The unit takes 320 ps of each cycle at
+both ports, so the chip has 320 ps on each side, less its own setup,
+clock-to-output and uncertainty.
+
+Power
+=====
+
+The static IR-drop limit of 2.5% per rail is divided as 0.5% inside each
+partition and 2.0% (12.6 mV at 0.63 V) in the unit's top, which includes its
+M8 and M9 grid and therefore the runs from the bumps. The chip provides the
+bumps and the M8 and M9 straps below.
+
+Derivation
+----------
+
+The highest power density is the ingress's SRAM power, 2.9 W/mm2, or a current
+density j of 4.6 uA/um2 at 0.63 V. Straps on M8 and M9 are at most 2.0 um wide
+(the layers' maximum width), and straps 1.0 um wide or more need 1.0 um of
+space along a long parallel run. A rail whose 2.0 um straps alternate with the
+other rail's at a 6.0 um pair pitch covers one third of each layer. The kit
+gives no resistance for M8 and M9, so the derivation takes the M7 sheet
+resistance from the kit's RC table (12.5 ohm/um at 32 nm, 0.40 ohm/sq), which
+gives an effective sheet resistance Rs of 1.2 ohm/sq for each rail in each
+direction. This is an assumption, and the drops scale with it.
+
+A rail fed at bumps on a square pitch P, each landing on an M9 pad of radius a
+(5 um), has its largest drop midway between bumps. A drop inside the
+partitions, which take their supply from M7 straps on their M6 pins, is part
+of their own 0.5% and not of this figure. For a uniform load that drop
+is
+
+    dV = j Rs P^2 / (2 pi) x (ln(P / (a sqrt(pi))) - 1/2)
+
+===========  ===============  ======================
+Pitch P      dV (derived)     Share of 12.6 mV
+===========  ===============  ======================
+60 um        4.5 mV           35%
+80 um        9.6 mV           76%
+88 um        12.2 mV          97%
+100 um       16.9 mV          134%
+===========  ===============  ======================
+
+SRAM power alone therefore allows a pitch up to about 88 um. Logic and clock
+power are not known until the workload's activity gives them, so the
+requirement is set at 60 um, which keeps the top within its 2.0% for a total
+power density up to 2.8 times the SRAM figure (about 8 W/mm2).
+
+Requirement on the chip
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Requirement (derived)
+   * - bump pitch, each rail
+     - 60 um square, VDD and VSS offset from each other by 30 um in both
+       directions, the first row and column of each rail no more than 30 um
+       inside the outline. That is about 48 bumps per rail on the unit.
+   * - current per bump
+     - 17 mA from SRAM power alone, and about 47 mA at 2.8 times that density
+   * - M8 straps
+     - 2.0 um wide, VDD and VSS alternating at a 6.0 um pair pitch, running
+       east-west over the whole outline
+   * - M9 straps
+     - 2.0 um wide, VDD and VSS alternating at a 6.0 um pair pitch, running
+       north-south over the whole outline. Each bump is joined to the M9
+       straps of its rail over at least 10 by 10 um, the landing that the
+       derivation takes as a pad of radius 5 um.
+   * - unit supply current
+     - 0.43 A from SRAM power alone (272 mW), plus logic and clock power
+       from the workload
+
+The unit's own sign-off feeds each rail at these bump positions on M9, not
+over all its straps, so the figure it reports holds only when the chip keeps
+them.
+
+Scan
+====
+
+Twenty chains run between ``scan_in[19:0]`` and ``scan_out[19:0]``: bits 1:0
+in the top (bit 0 on ``clk``, bit 1 on ``axi_clk``), bits 3:2 in the ingress
+and four bits for each block from bit 4 upward. In ``shift``, ``scan_en`` is 1
+and both clocks run at 10 ns. Scan ports have 3 ns in ``shift`` and 64 ps in
+``func``, where ``scan_en`` must be held at 0.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - the top with all five partition instances merged
+   * - LEF
+     - the unit's abstract, and each partition's abstract
+   * - Liberty
+     - timing views of the unit at SS and FF, each written from a session with
+       one corner. Arcs that pass through the SRAMs rest on their typical-only
+       models and are estimates.
+   * - netlist
+     - the final Verilog netlist of each level
+   * - SPEF
+     - extracted parasitics of each level at each corner
+   * - SDC
+     - constraints for ``func`` and ``shift``, with the port budgets
+   * - documents
+     - the partition port budgets, the bus plan with each segment's flat slack
+       at SS and FF, and the timing reports
+
+Power figures in these views rest on the SRAMs' estimated power (5 mW per
+256x64, 3 mW per 128x64, 2 mW per 64x64) and are estimates.

@@ -1,7 +1,7 @@
 package mcr_pkg;
 
   // sizing parameter, accepted range 8 to 48
-  localparam int QUEUE_DEPTH = 40;
+  localparam int QUEUE_DEPTH = 48;
 
   localparam int BLOCKS = 4;
   localparam int LINKS = 32;

@@ -1,0 +1,66 @@
+create_clock -name clk -period 640 [get_ports clk]
+set_clock_uncertainty -setup 19 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan_en is held low in functional operation, so the scan multiplexers and
+# the clock gates' test enables carry no functional path
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the kit has only a typical view of these macros, so their delays get a
+# wider derate at every corner
+foreach macro {fakeram_256x64 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# multicast ingress
+set mci_in [get_ports -filter "direction == input" mci_*]
+set_input_delay {*}$core -max 416 $mci_in
+set_input_delay {*}$core -min 0 $mci_in
+set_output_delay {*}$core -max 416 [get_ports mci_ready]
+set_output_delay {*}$core -min 0 [get_ports mci_ready]
+
+# distribution bus to the spine
+set_output_delay {*}$core -max 320 [get_ports db_*]
+set_output_delay {*}$core -min 0 [get_ports db_*]
+
+# credit returns and reset from the spine
+set_input_delay {*}$core -max 352 [get_ports {cr_return* rst_n}]
+set_input_delay {*}$core -min 0 [get_ports {cr_return* rst_n}]
+
+# configuration bus
+set config_in [get_ports -filter "direction == input" cfg_*]
+set config_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$core -max 352 $config_in
+set_input_delay {*}$core -min 0 $config_in
+set_output_delay {*}$core -max 320 $config_out
+set_output_delay {*}$core -min 0 $config_out
+
+# passing bus feedthrough, 61 ps left inside the ingress
+set_input_delay {*}$core -max 280 [get_ports pbf_in*]
+set_input_delay {*}$core -min 0 [get_ports pbf_in*]
+set_output_delay {*}$core -max 280 [get_ports pbf_out*]
+set_output_delay {*}$core -min 0 [get_ports pbf_out*]
+
+# scan
+set_input_delay {*}$core -max 320 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 288 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -28,3 +28,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# partition budgets from the bus plan, derived in the budgets document
+[[timing.port]]
+name = "db_*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+
+[[timing.port]]
+name = "cr_return"
+modes = ["func"]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["func"]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.384]
+
+[[timing.port]]
+name = "pbf_*"
+modes = ["func"]
+input_ns = [0.0, 0.248]
+output_ns = [0.0, 0.248]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,49 @@
+# no kit macros at this level
+set macros {}
+
+# floorplan
+# Partitions stand on a 0.576 um grid, the common multiple of the M3 to M7
+# track pitches, so that their pins lie on the top's tracks.
+set partition_masters {mcr_ingress mcr_block}
+set port_strip 4.0
+set channel_width 12.0
+set spine_height 45.0
+set partition_grid 0.576
+set macro_halo 1.08
+
+# regions
+set station_instances {u_db_station u_cr_station u_reset_pipeline}
+set station_width 40.0
+set bridge_instances {u_axi_bridge}
+set bridge_width 40.0
+
+# pins
+set pin_sides {
+  left {mci_* pb_in*}
+  right {pb_out*}
+  bottom {eg*}
+  top {s_axi_* clk axi_clk rst_n axi_rst_n scan_*}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power
+set rail_width 0.018
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_chains 2
+set scan_clocks {clk axi_clk}

@@ -25,3 +25,7 @@ depth is set to 48, the top of the accepted range, which brings the unit
 nearest 325,000. No logic was added to make up the difference.
 
 The credit limit resets to the queue depth, so it now resets to 48.
+
+Placed at depth 48 (runs block_6, ingress_5 and top_5 of the table), the unit
+holds 219,245 cells: four blocks of 50,646, the ingress with 16,310 and the
+top's own 10,351.

@@ -82,6 +82,7 @@
  "model": "model/mcr_model.py",
  "macros": [
   "fakeram_256x64",
+  "fakeregfile_64x64",
   "fakeregfile_128x64"
  ],
  "platform": "asap7",

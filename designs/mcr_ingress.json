@@ -82,7 +82,8 @@
  "model": "model/mcr_model.py",
  "macros": [
   "fakeram_256x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "fakeregfile_128x64"
  ],
  "platform": "asap7",
  "flow": {

@@ -46,8 +46,9 @@ Link adapters
 =============
 
 Unit link 32N + l is link l of egress port N. An adapter raises
-``egN_link_ready[l]`` only while it can take at least two more whole cells,
-because at most two cells start on the link after the ready is seen low. It
+``egN_link_ready[l]`` only while it can take at least three more whole cells,
+because up to three cells start on the link from the cycle in which the ready
+is low. It
 discards a copy whose beat 3 has both start and end of cell set (the bad-cell
 mark), and a copy cut off without its beat 3 by ``rst_n``.
 

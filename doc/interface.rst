@@ -427,11 +427,12 @@ Link-ready rule
 ---------------
 
 ``egN_link_ready[l]`` high means that the adapter of link l can take at least
-two more whole cells (eight beats). Let t be the first ``clk`` edge at which
-``egN_link_ready[l]`` is sampled low at the port. From edge t on, at most two
-copies have their beat 0 on link l before the first edge at which the ready
-is sampled high again. An adapter must therefore lower its ready while it
-still has room for two whole cells.
+three more whole cells (twelve beats). Let t be the first cycle in which
+``egN_link_ready[l]`` is low at the port. From cycle t on, at most three
+copies have their beat 0 on link l before the first cycle in which the ready
+is high again: one that may start in cycle t itself and two more, picked
+before the block's registered ready fell. An adapter must therefore lower its
+ready while it still has room for three whole cells.
 
 Bad-cell mark
 -------------

@@ -266,11 +266,11 @@ Egress and link ready
 
 ``egr_link_ready`` is registered at the pin and the scheduler picks one cell
 every four cycles, with at most 8 cycles from pick to the first beat at the
-port. A pick made just before the scheduler sees a ready fall and the pick
-four cycles before it can both still start after the cycle in which the ready
-was low at the port. At most two cells therefore start on a link after its
-ready is seen low, and an adapter that raises ready must have room for two
-whole cells (512 bytes).
+port. When an adapter lowers its ready, a copy picked earlier can start in that
+same cycle, and the two picks made before the block's registered ready falls
+can start after it. At most three cells therefore start on a link from the
+cycle in which its ready is low, and an adapter that holds ready high must have
+room for three whole cells (768 bytes).
 
 Pipeline and fixed latencies
 ============================

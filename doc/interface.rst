@@ -7,8 +7,8 @@ block, four block egress ports to the link adapters, the passing bus, an
 AXI4-Lite slave for configuration, and the clock, reset and scan ports. Inside
 it, a distribution bus carries cells from the ingress partition to the four
 block partitions, a credit return carries credits back, and a configuration
-bus joins the AXI bridge to each partition. Sizes such as ``QUEUE_DEPTH``
-(40) are those of the specification.
+bus joins the AXI bridge to each partition. ``QUEUE_DEPTH`` is 48 as built,
+and every figure below that depends on it is given for that value.
 
 Top-level ports
 ===============
@@ -325,7 +325,8 @@ at the slots as they were two cycles earlier, counting the cell being
 received and the cell being read out, and is high when fewer than 16 were
 taken then. The four beats that can arrive in those two cycles open at most
 one more slot, so a beat is never lost for lack of room. ``mci_ready`` can
-fall between two beats of a cell.
+fall between two beats of a cell. While the ingress is held up by credits,
+staging fills to 15 or 16 whole cells before ``mci_ready`` stays low.
 
 Sideband
 --------
@@ -349,8 +350,8 @@ A cell is a beat with sop and the next three accepted beats. Good framing is
 sop on beat 0 only and eop on beat 3 only. The ingress applies these rules to
 each accepted beat:
 
-* A beat without sop while no cell is open is discarded and counted once in
-  DROP_FRAMING.
+* A beat without sop while no cell is open is discarded and counted in
+  DROP_FRAMING, once for each such beat.
 * A beat with sop while a cell is open drops the open cell, which is counted in
   DROP_FRAMING, and opens a new cell with this beat.
 * eop on beat 0, 1 or 2 drops the cell (DROP_FRAMING) and closes it. The beats
@@ -358,11 +359,15 @@ each accepted beat:
   closed by eop on beat 1 and followed by its beats 2 and 3 counts three times
   in DROP_FRAMING.
 * A beat 3 without eop drops the cell (DROP_FRAMING) and closes it.
+* A beat with sop and eop together is a framing drop of its own and opens no
+  cell. If a cell was open, that cell is dropped as well, so DROP_FRAMING
+  rises by 2 for that one beat.
 * Nonzero reserved bits on any beat of a cell make it a framing drop, counted
   once when the cell closes.
 
 A cell that is not dropped for framing is good-framed and counted in
-CELLS_IN. Each dropped cell is counted in exactly one drop counter, by this
+CELLS_IN, including cells that are then dropped for a receiver or parity
+error. Each dropped cell is counted in exactly one drop counter, by this
 priority:
 
 ========  ==================  ====================================================
@@ -380,7 +385,9 @@ Every beat 0 starts a lookup of the group table. The group ID is
 address. A cell whose lookup corrected a bit proceeds with the corrected
 entry. It is counted in TABLE_CORRECTED when it leaves staging, issued or
 dropped for its entry, so cells dropped for framing, rx error or parity are
-not counted there.
+not counted there, and neither are configuration reads of the table.
+Framing, rx error and parity drops are decided as the beats are received,
+so such a cell never takes a place in the issue order.
 
 Every good-framed cell ends either issued (CELLS_ISSUED) or in one of the
 counters DROP_RX_ERROR, DROP_PARITY, DROP_TABLE_ERROR and DROP_EMPTY, so once
@@ -413,15 +420,18 @@ Signal                Value during a copy
 ``egN_eop``           1 on beat 3
 ====================  =====================================================
 
-While ``egN_valid`` is low, ``egN_sop`` and ``egN_eop`` are low and
-``egN_data`` and ``egN_link`` are not defined. Copies follow each other with
-no idle beat while any link is eligible. Link l of block N is unit link
-32N + l.
+While ``egN_valid`` is low, ``egN_sop`` and ``egN_eop`` are low, and
+``egN_data`` and ``egN_link`` hold the values of the last beat sent. After
+``rst_n``, ``egN_link`` is 0 and ``egN_data`` keeps its last value, which
+is undefined after power-up. Copies follow each other with no idle beat
+while any link is eligible. Link l of block N is unit link 32N + l.
 
 Copies on one link leave in the order in which their cells were accepted at
 the multicast ingress. There is no order between links. The scheduler picks
 round-robin among links that have a queued copy and whose registered
-``egN_link_ready`` is high.
+``egN_link_ready`` is high. After a pick of link p the next pick is the
+lowest eligible link above p, or else the lowest eligible link. The first
+pick after ``rst_n`` is the lowest eligible link.
 
 Link-ready rule
 ---------------
@@ -431,8 +441,9 @@ three more whole cells (twelve beats). Let t be the first cycle in which
 ``egN_link_ready[l]`` is low at the port. From cycle t on, at most three
 copies have their beat 0 on link l before the first cycle in which the ready
 is high again: one that may start in cycle t itself and two more, picked
-before the block's registered ready fell. An adapter must therefore lower its
-ready while it still has room for three whole cells.
+before the block's registered ready fell. The last of them starts in cycle
+t+8 at the latest. An adapter must therefore lower its ready while it still
+has room for three whole cells.
 
 Bad-cell mark
 -------------
@@ -442,8 +453,8 @@ beats are still delivered, the uncorrectable word as stored, and beat 3
 carries ``egN_sop`` and ``egN_eop`` both high. The copy is counted in the
 block's DATA_ERROR. The adapter must discard a marked copy. Each corrected
 word is counted in DATA_CORRECTED and delivered corrected. Both counters count
-once for each copy read, so a cell with one bad word that goes to three links
-adds 3.
+once for each copy sent, not once for each cell, so a cell with one bad word
+that goes to three links adds 3.
 
 Distribution bus and credit return
 ==================================
@@ -451,13 +462,18 @@ Distribution bus and credit return
 A cell is four consecutive cycles with ``db_valid`` high and ``db_beat`` 0, 1,
 2, 3. ``db_data`` holds eight 72-bit codewords, word k
 (``db_data[72k+71:72k]``) protecting beat bits ``[64k+63:64k]``.
-``db_enable[b]`` and ``db_subset[8b+7:8b]`` are driven on all four beats. A
-block takes the cell when its enable is 1 on beat 0. Cells follow each other
-with no gap while credits last.
+``db_enable[b]`` and ``db_subset[8b+7:8b]`` are driven on all four beats, and
+``db_enable`` is 0 whenever ``db_valid`` is 0. A block takes the cell when its
+enable is 1 on beat 0. Cells follow each other with no gap while credits
+last. ``db_valid``, ``db_beat``, ``db_enable`` and ``db_subset`` are reset,
+``db_data`` is not.
 
 ``cr_return[b]`` high for one cycle returns one credit of block b. A block
 sends at most one pulse a cycle and keeps a count of credits owed
-(CREDITS_OWED).
+(CREDITS_OWED). A last-copy return leaves as a pulse one cycle after the
+buffer read of its beat 3. A zero-copy return leaves two cycles after the
+buffer write of the cell's beat 3. When both fall in one cycle, the second
+pulse follows one cycle after the first.
 
 The register counts of both paths are given under Latency bounds.
 
@@ -471,7 +487,20 @@ one-cycle ``cfg_ack`` pulse and ``cfg_err`` and ``cfg_rdata`` (0 for a write).
 At most one request is outstanding per partition. A partition in reset never
 answers. ``cfg_err`` is 1 for an address that is not mapped, a write to a
 read-only register, an illegal value, or a read of an uncorrectable table
-entry, whose ``cfg_rdata`` is then the raw data bits.
+entry, whose ``cfg_rdata`` is then the raw data bits. ``cfg_ack`` and
+``cfg_err`` are reset, and ``cfg_rdata`` has a meaning only with ``cfg_ack``.
+
+The answer comes k ``clk`` edges after the edge at which ``cfg_req`` rises.
+The table accesses wait behind lookups as given under Concurrent requests.
+
+==================================================  ========
+Request                                             k
+==================================================  ========
+register, or GROUP_LOW write                        2
+GROUP_HIGH write, group table read                  6 to 9
+SUBSET write                                        5 or 6
+SUBSET read                                         6 or 7
+==================================================  ========
 
 ``cfg_active`` is a register that is 0 while its partition is in reset and 1
 from the first cycle after its reset ends.
@@ -479,11 +508,35 @@ from the first cycle after its reset ends.
 AXI4-Lite bridge
 ================
 
-The bridge serves one access at a time. A write needs its AW and W handshakes,
-in either order or together. If a complete write and a read are both waiting
-in the same cycle, the write goes first. Responses are OKAY (0) or SLVERR (2),
-and B and R are held until accepted. The bridge answers an access to an active
-target within 16 ``axi_clk`` cycles of taking it.
+The bridge serves one access at a time. AW, W and AR each have a one-deep
+holding register, and their ready is high while it is empty, so an address
+or data beat can be taken while another access is served. A write needs its
+AW and W handshakes, in either order or together. An access starts once it
+is complete, no other access is in flight and no B or R response waits for
+its handshake. If a complete write and a read are both waiting, the write
+goes first. Responses are OKAY (0) or SLVERR (2), and B and R are held until
+accepted.
+
+Let H be the ``axi_clk`` edge at which the last of AW and W, or AR, is taken
+or, if later, the edge at which the previous access's B or R handshake
+completes. The response is valid from the ``axi_clk`` edge given below.
+
+========================================================  ===========================
+Access                                                    Response valid from edge
+========================================================  ===========================
+top register, target 7, or ``wstrb`` not ``4'b1111``      H+1
+partition not active when the request is sent             H+3 (SLVERR)
+partition register, or GROUP_LOW write                    H+5
+SUBSET write                                              H+6 or H+7
+SUBSET read                                               H+7
+GROUP_HIGH write or group table read                      H+7 or H+8
+========================================================  ===========================
+
+The bridge sends a request at edge H+1, and ``cfg_req`` rises two ``clk``
+edges later. The answer is handed to the ``axi_clk`` half only on a ``clk``
+edge between ``axi_clk`` edges, so an access answered in k ``clk`` edges
+(the table under Configuration bus) responds at edge H+1+ceil((k+5)/2). The
+longer figures hold while lookups occupy the table.
 
 The bridge answers SLVERR, with no effect, to:
 
@@ -495,10 +548,11 @@ The bridge answers SLVERR, with no effect, to:
   (the request may already have taken effect, see below),
 * an access that the partition answers with ``cfg_err``.
 
-R data is 0 with SLVERR, except for a read of an uncorrectable table entry,
-which returns the raw data bits. Address bits 1:0 are ignored. Bits of a
-register that the tables below do not name read as 0 and are ignored on
-write.
+R data is 0 with an SLVERR that the bridge makes. An SLVERR from the
+partition carries the partition's ``cfg_rdata``, which is 0 except for a read
+of an uncorrectable table entry, which returns the raw data bits. Address
+bits 1:0 are ignored. Bits of a register that the tables below do not name
+read as 0 and are ignored on write.
 
 Register map
 ============
@@ -522,7 +576,8 @@ Target  Base                 Contents
 Top registers
 -------------
 
-These are in the bridge and answer whatever the state of ``rst_n``.
+These are in the bridge and answer whatever the state of ``rst_n``. A write
+to ID, STATUS, QUEUE_DEPTH or an unlisted top address answers SLVERR.
 
 ======  ===========  ======  =============  =============================================
 Offset  Name         Access  Reset          Fields
@@ -531,8 +586,14 @@ Offset  Name         Access  Reset          Fields
 0x004   STATUS       RO      live           [0] ingress active, [4:1] block 0 to 3
                                             active, as the bridge sees ``cfg_active``
 0x008   SCRATCH      RW      0              [31:0], reset by ``axi_rst_n``
-0x00C   QUEUE_DEPTH  RO      QUEUE_DEPTH    [5:0] per-link queue depth
+0x00C   QUEUE_DEPTH  RO      48             [5:0] per-link queue depth
 ======  ===========  ======  =============  =============================================
+
+The bridge copies the partitions' ``cfg_active`` into STATUS one ``clk`` edge
+after it registers them, on an edge between ``axi_clk`` edges. A read whose
+response is loaded at an ``axi_clk`` edge after ``clk`` edge R+6 (see Resets)
+shows the blocks active, and one loaded after edge R+7 the ingress. A
+partition that STATUS shows active takes every access sent afterwards.
 
 Ingress registers
 -----------------
@@ -540,33 +601,41 @@ Ingress registers
 ======  ==================  ======  ===========  ====================================================
 Offset  Name                Access  Reset        Fields
 ======  ==================  ======  ===========  ====================================================
-0x00    CREDIT_LIMIT0       RW      QUEUE_DEPTH  [6:0] credit limit of block 0. A write whose 32-bit
+0x00    CREDIT_LIMIT0       RW      48           [6:0] credit limit of block 0. A write whose 32-bit
                                                  value is not 1 to 64 answers SLVERR and changes
-                                                 nothing.
-0x04    CREDIT_LIMIT1       RW      QUEUE_DEPTH  as CREDIT_LIMIT0, block 1
-0x08    CREDIT_LIMIT2       RW      QUEUE_DEPTH  as CREDIT_LIMIT0, block 2
-0x0C    CREDIT_LIMIT3       RW      QUEUE_DEPTH  as CREDIT_LIMIT0, block 3
+                                                 nothing. A new limit governs issue from one
+                                                 cycle after the partition's acknowledge.
+0x04    CREDIT_LIMIT1       RW      48           as CREDIT_LIMIT0, block 1
+0x08    CREDIT_LIMIT2       RW      48           as CREDIT_LIMIT0, block 2
+0x0C    CREDIT_LIMIT3       RW      48           as CREDIT_LIMIT0, block 3
 0x10    OUTSTANDING0        RO      0            [6:0] cells issued to block 0 and not yet
                                                  credited (0 to 64)
 0x14    OUTSTANDING1        RO      0            as OUTSTANDING0, block 1
 0x18    OUTSTANDING2        RO      0            as OUTSTANDING0, block 2
 0x1C    OUTSTANDING3        RO      0            as OUTSTANDING0, block 3
 0x20    GT_DRAIN            RO      0            [0] 1 while cells looked up before the last
-                                                 group-table commit may still use their old entry
+                                                 group-table commit may still use their old
+                                                 entry, as given under Concurrent requests
 0x24    TABLE_INJECT        RW      0            [7:0] XORed into codeword bits 7:0 of the next
-                                                 group-table commit, then cleared
+                                                 group-table commit. Cleared when the next
+                                                 GROUP_HIGH write is taken. GROUP_LOW writes and
+                                                 reads leave it.
 0x28    DATA_INJECT         RW      0            [7:0] mask, [9:8] beat. The mask is XORed into
                                                  bits 7:0 of 72-bit word 0 of that beat of the next
-                                                 issued cell, then the register clears. Mask 0 is
-                                                 off.
-0x40    CELLS_IN            RO      0            good-framed cells received
+                                                 issued cell, and the whole register clears as
+                                                 that cell issues. Mask 0 is off, and the register
+                                                 then keeps its beat field.
+0x40    CELLS_IN            RO      0            good-framed cells received, with those dropped
+                                                 later for rx error or parity
 0x44    CELLS_ISSUED        RO      0            cells issued on the distribution bus
-0x48    DROP_FRAMING        RO      0            framing drops (cells and stray beats)
+0x48    DROP_FRAMING        RO      0            framing drops, one for each dropped cell and one
+                                                 for each stray beat
 0x4C    DROP_RX_ERROR       RO      0            cells dropped for rx error
 0x50    DROP_PARITY         RO      0            cells dropped for lane parity
 0x54    DROP_TABLE_ERROR    RO      0            cells dropped for an uncorrectable group entry
 0x58    DROP_EMPTY          RO      0            cells dropped for an empty bitmap
-0x5C    TABLE_CORRECTED     RO      0            cells leaving staging whose lookup corrected a bit
+0x5C    TABLE_CORRECTED     RO      0            cells leaving staging whose lookup corrected a
+                                                 bit. Configuration reads are not counted.
 ======  ==================  ======  ===========  ====================================================
 
 Group table
@@ -603,17 +672,21 @@ Offset  Name              Access  Reset  Fields
 ======  ================  ======  =====  ===================================================
 0x000   FREE_HANDLES      RO      64     [6:0] handles on the free list
 0x004   TABLE_INJECT      RW      0      [7:0] XORed into codeword bits 7:0 of the next
-                                         subset-table write, then cleared
+                                         SUBSET write. Cleared when that write is taken.
+                                         Reads leave it.
 0x008   CREDITS_OWED      RO      0      [6:0] credits owed and not yet sent
 0x040   CELLS_RECEIVED    RO      0      cells taken from the distribution bus
 0x044   COPIES_QUEUED     RO      0      copies pushed into link queues
 0x048   COPIES_SENT       RO      0      copies sent on the egress port
 0x04C   DROP_QUEUE_FULL   RO      0      copies dropped because their queue was full
-0x050   ZERO_COPY         RO      0      cells that queued no copy
+0x050   ZERO_COPY         RO      0      cells that queued no copy, for any reason
 0x054   SUBSET_ERROR      RO      0      cells with an uncorrectable subset entry
-0x058   SUBSET_CORRECTED  RO      0      subset lookups with a corrected bit
-0x05C   DATA_CORRECTED    RO      0      72-bit words corrected at egress, once per copy
-0x060   DATA_ERROR        RO      0      copies sent with the bad-cell mark
+0x058   SUBSET_CORRECTED  RO      0      cells whose subset lookup corrected a bit.
+                                         Configuration reads are not counted.
+0x05C   DATA_CORRECTED    RO      0      72-bit words corrected at egress, counted for
+                                         each copy sent
+0x060   DATA_ERROR        RO      0      copies sent with the bad-cell mark, counted for
+                                         each copy
 0x400   SUBSET            RW      none   [31:0] link mask of subset entry s (0 to 255),
 + 4s                                     bit l for link l. One write is atomic.
 ======  ================  ======  =====  ===================================================
@@ -625,9 +698,6 @@ empty mask and cells whose every masked queue was full. Once a block is idle,
 CELLS_RECEIVED equals the cells that queued at least one copy plus ZERO_COPY,
 and COPIES_QUEUED equals COPIES_SENT.
 
-Table accesses wait for a free SRAM cycle, lookups first, which comes within
-four cycles.
-
 Error injection
 ---------------
 
@@ -635,7 +705,8 @@ TABLE_INJECT and DATA_INJECT exist to test the SEC-DED paths. Codeword bits
 7:0 are data bits 7:0, so a mask with one bit set gives a corrected error and
 a mask with two bits set an uncorrectable one. A group-table injection that
 flips bit 0 to 3 changes the bitmap as stored, and the corrected lookup
-restores it.
+restores it. Since the bridge serves one access at a time, a TABLE_INJECT
+mask always applies to the first table write after it.
 
 Resets
 ======
@@ -659,11 +730,10 @@ ingress                                      edges 5 to R+4     edge R+5
 ==================  ============================================================
 Signal              Behaviour
 ==================  ============================================================
-``mci_ready``       low after edge 5 until after edge R+5 at the earliest. It
-                    rises no later than after edge R+8, so the first beat can be
-                    accepted at edge R+6 and no later than edge R+9.
+``mci_ready``       low after edge 5, and high again after edge R+5, so the
+                    first beat can be accepted at edge R+6.
 ``egN_valid``       low after edge 4, and stays low until new traffic reaches
-                    the block.
+                    the block. ``egN_link`` is 0 after edge 4.
 ``cfg_active``      blocks: 0 after edge 4, 1 after edge R+4. Ingress: 0 after
                     edge 5, 1 after edge R+5.
 ``pb_out``          unaffected. The passing-bus flops have no reset.
@@ -680,33 +750,38 @@ from edge 6 to edge R+5.
 cell, and every staged, issued, queued or partly sent cell, is discarded. A
 copy whose beats were leaving on an egress port ends without its beat 3 when
 ``egN_valid`` falls after edge 4, and the adapter must discard a copy cut off
-this way. The counters, credit limits (back to QUEUE_DEPTH), outstanding
-counts, injection registers, free lists, queues and reference counts are
-reset. The group table, the shadow register and the subset tables keep their
-contents.
+this way. The counters, credit limits (back to 48), outstanding counts,
+injection registers, GT_DRAIN, free lists, queues, reference counts and the
+round-robin pointers are reset. The group table, the shadow register and the
+subset tables keep their contents.
 
 The bridge keeps running. Top registers answer normally. An access to a
 partition answers as follows:
 
-* taken while the target's STATUS bit is 0: SLVERR, no request sent;
+* sent at ``axi_clk`` edge H+1 (see AXI4-Lite bridge) while the target is in
+  reset: SLVERR, no request sent. The bridge registers
+  ``cfg_active`` once more on ``clk``, so a request sent at an edge at or
+  after R+4 reaches a block and one sent at or after R+5 reaches the
+  ingress. On entry, a request sent at or after edge 4 (block) or 5 (ingress)
+  is refused in the same way;
 * outstanding when the target's ``cfg_active`` falls: SLVERR, unless its
   acknowledge arrived first. A write answered SLVERR this way may or may not
   have taken effect, and a table write that took effect survives the reset;
-* taken in the first ``axi_clk`` cycle after ``rst_n`` rises: SLVERR, since no
-  partition is active before edge R+4;
-* taken after the target's STATUS bit reads 1: served normally. STATUS shows
-  the blocks active by edge R+12 and the ingress by edge R+13.
+* taken after the target's STATUS bit reads 1: served normally.
 
 ``axi_rst_n`` alone
 -------------------
 
 ``axi_rst_n`` resets both halves of the bridge, its ``clk`` half through one
 ``clk`` register. While ``axi_rst_n`` is low, every AXI ready and valid output
-is low. An access offered in the first cycle after ``axi_rst_n`` rises is
-taken no later than the second ``axi_clk`` edge after the rise. A core-side request in flight when ``axi_rst_n`` falls completes in its
-partition, which still acknowledges it, and the bridge drops the response. The
-write takes effect. SCRATCH returns to 0 and the phase toggle restarts.
-Traffic, tables and partition registers are not affected.
+is low, through a gate on ``axi_rst_n`` itself. AW, W and AR can be taken
+at the first ``axi_clk`` edge that samples ``axi_rst_n`` high. A core-side request in
+flight when ``axi_rst_n`` falls completes in its partition, which still
+acknowledges it, and the bridge drops the response. The write takes effect.
+The bridge holds the next request until that acknowledge has arrived, so
+the old answer is never matched to a later access. SCRATCH returns to 0 and
+the phase toggle restarts. Traffic, tables and partition registers are not
+affected.
 
 Both resets
 -----------
@@ -740,38 +815,52 @@ is still in reset and is dropped, never matched to a later access.
 Latency bounds
 ==============
 
-These hold without contention and are checked at the ports by the testbench.
+The bounds hold without contention. The testbench checks the port-to-port
+bound and the credit round trip at the ports, and assertions in the RTL check
+the two fixed register counts. The as-built column gives the RTL's own figure
+under the same conditions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 20
+   :widths: 62 14 14
 
    * - Path
      - Bound
+     - As built
    * - beat 3 of a cell accepted at the multicast ingress (edge a) to beat 0 of that
        cell in e0, no other cell waiting and credits available
      - 8 cycles
+     - 7 cycles
    * - e0 to the buffer write e4 in every block
      - 4 cycles (limit 5)
+     - 4 cycles
    * - buffer write of beat 3 to beat 0 of the first copy at the egress port, link
        ready and scheduler idle
      - 12 cycles
+     - 8 cycles
    * - scheduler pick to beat 0 at the egress port
      - 8 cycles
+     - 6 cycles
    * - beat 3 accepted at the multicast ingress to beat 0 of the first copy at the
        egress port
      - 27 cycles
+     - 22 cycles
    * - buffer read of beat 3 of the last copy to c0
      - 3 cycles
+     - 1 cycle
    * - c0 to c3
      - 3 cycles (limit 4)
+     - 3 cycles
    * - c3 to beat 0 in e0 of a cell that waited only for that credit
      - 6 cycles
+     - 4 cycles
    * - with the block's credit limit at 1, beat 3 of a copy at its egress port to beat 0
        of the next cell for that block at its egress port
      - 31 cycles
+     - 19 cycles
    * - ``pb_in`` to ``pb_out``
      - exactly 2 cycles
+     - 2 cycles
 
 Concurrent requests
 ===================
@@ -786,29 +875,32 @@ follows.
    * - Requests
      - Outcome
    * - group-table lookup and a configuration read or write of the table
-     - The lookup takes the SRAM first. The access takes the next free cycle,
-       within four cycles. A cell whose beat 0 is accepted before the commit's
-       AW and W handshakes sees the old entry, and one accepted after its B
-       response the new entry. Between those the order is free, but a lookup
-       always sees a whole entry.
+     - The lookup takes the SRAM first. An access waits at most three cycles
+       behind lookups and then takes the fourth, and the lookup due in that
+       cycle waits one cycle. A cell whose beat 0 is accepted before the
+       commit's AW and W handshakes sees the old entry, and one accepted after
+       its B response the new entry. Between those the order is free, but a
+       lookup always sees a whole entry.
    * - subset-table lookup and a configuration read or write of the table
-     - The lookup takes the SRAM first, and the access follows within four
-       cycles. A cell whose beat 0 is accepted at the multicast ingress after
-       the write's B response sees the new mask. A cell whose first copy from
-       that block left the egress port before the write's handshakes used the
-       old mask. Otherwise the order is free, and a lookup never sees half a
-       mask.
+     - The lookup takes the SRAM first, and the access waits at most one
+       cycle, since a block looks up at most once in four cycles. A cell whose
+       beat 0 is accepted at the multicast ingress after the write's B
+       response sees the new mask. A cell whose first copy from that block
+       left the egress port before the write's handshakes used the old mask.
+       Otherwise the order is free, and a lookup never sees half a mask.
    * - GROUP_LOW and GROUP_HIGH writes with lookups between them
      - The lookups see the old entry, since GROUP_LOW only loads the shadow.
        The commit on GROUP_HIGH writes the whole entry in one SRAM access.
    * - GT_DRAIN and the reuse of a released subset index
      - A cell keeps the subset indices it looked up while it waits for credits,
        so it can reach a subset entry after software has released the index.
-       On each commit the ingress notes every looked-up cell still waiting,
-       including one whose lookup is in flight. GT_DRAIN reads 1 until all of
-       them have issued or been dropped and 16 more cycles have passed, which
-       covers the bus and the block's subset lookup. Software that releases a
-       subset index rewrites every group entry that names it, then reads
+       One cycle after the commit's SRAM write, the ingress notes every cell
+       that holds a staging slot, including the one still being received, and
+       GT_DRAIN rises, before the commit's B response. It falls 16 cycles
+       after the last noted cell has issued or been dropped, or 16 cycles
+       after the commit if none was noted. The 16 cycles cover the bus and
+       the block's subset lookup. Software that releases a subset index
+       rewrites every group entry that names it, then reads
        GT_DRAIN until it is 0, and only then rewrites the subset entry. A
        subset entry rewritten earlier can send a waiting cell to the new
        links.
@@ -817,29 +909,36 @@ follows.
      - Both handles return to the free list and two credits are owed.
        ``cr_return`` sends them as pulses in two successive cycles.
    * - a handle free and a handle take in one cycle
-     - The take gets the lowest handle free before the cycle. Whether a handle
-       freed in that cycle can be taken at once is free.
-   * - a push into a full queue in the cycle in which that queue's head is
-       picked
-     - The order is free: the copy is queued or counted in DROP_QUEUE_FULL. This
-       needs a credit limit above QUEUE_DEPTH.
+     - Which free handle a cell takes is not visible at the ports, so the
+       order is free. FREE_HANDLES after the cycle is the count before it,
+       less one for the take and plus one for each free. A block never runs
+       out of handles, since it holds at most its credit limit of cells.
+   * - a push into a full queue in the cycle in which that queue's head
+       leaves it
+     - The queue is judged full at the push, so the copy is dropped and
+       counted in DROP_QUEUE_FULL. This needs a credit limit above the queue
+       depth.
    * - issue to a block and a credit from it in one cycle
      - Both count. OUTSTANDING after the cycle is the count before it plus 1
        minus 1. The check uses the count and limit at the start of the cycle.
    * - a CREDIT_LIMIT write in a cycle that also issues to the block and
        returns a credit from it
-     - The issue check of that cycle uses the old limit, and the new limit
-       applies from the next cycle. The count changes as in the row above. A
-       limit below the count stops issue to the block until the count has
+     - The new limit governs issue from one cycle after the partition's
+       acknowledge, which is before the write's B response, and every check
+       before that uses the old limit. The count changes as in the row above.
+       A limit below the count stops issue to the block until the count has
        drained below it, and the count never goes below 0 or above 64.
    * - a complete write and a read waiting together at the bridge
      - The write is served first, then the read.
    * - a counter read in a cycle in which the counter changes
      - The read returns the value before or after the change. The order is
-       free.
+       free. A counter counts an event a few cycles after it happens, at a
+       point that is not visible at the ports.
    * - a DATA_INJECT write in a cycle in which a cell issues
-     - The mask applies to that cell or to the next issued cell, whichever
-       order the two take. Exactly one cell takes it.
+     - The cell that issues in the cycle in which the write takes effect
+       keeps the register's old value, and the new mask applies to the next
+       issued cell. Exactly one cell takes each mask that is not overwritten
+       first.
    * - a TABLE_INJECT write and a table commit
      - These cannot meet, since the bridge serves one access at a time. The
        mask applies to the next commit after its write.
@@ -854,4 +953,5 @@ follows.
        carries ``egN_sop`` and ``egN_eop`` together. Each copy of the cell
        carries the mark.
    * - a beat with sop while a cell is open
-     - The open cell is dropped for framing and the beat opens a new cell.
+     - The open cell is dropped for framing and the beat opens a new cell. If
+       the beat also has eop, it opens no cell and is a framing drop as well.

@@ -30,8 +30,9 @@ unit top                  mcr_top       (top)                       25,000 cells
 The block is one design, hardened once and placed four times. Block 0 serves
 links 0 to 31 of the unit and is placed farthest west, block 3 farthest east.
 The sign-off name of each level is its module name, and its limits stand in
-``signoff/NAME.limits.toml``. The unit totals about 325,000 cells and 88 SRAMs
-as placed.
+``signoff/NAME.limits.toml``. The requirements estimate about 325,000 cells
+and 88 SRAMs as placed. The RTL as built places at about 219,000 cells with
+all 88 SRAMs (Sizing run: choice of QUEUE_DEPTH).
 
 Clocks and modes
 ================
@@ -180,7 +181,8 @@ subset table        fakeram_256x64         1 per block      256 entries of link 
 Every macro stands behind a wrapper module with its own behavioural model,
 because the kit's register-file model does not have the macro's ports. The
 single-port tables serve lookups first, and a configuration access takes the
-next free cycle, which comes within four cycles. The cell buffer is addressed
+next free cycle. In the ingress an access waits at most three cycles behind
+lookups, and in a block at most one. The cell buffer is addressed
 as ``{handle, beat}``, with bank ``handle[5]`` and macro address
 ``{handle[4:0], beat}``, and macro k of a bank holds bus word k.
 
@@ -217,12 +219,14 @@ Sizing parameter
 ================
 
 ``QUEUE_DEPTH`` (in ``mcr_pkg``) sets the depth of each per-link descriptor
-queue. It is planned at 40 and accepted from 8 to 48. The queues are flops,
-32 links of ``QUEUE_DEPTH`` six-bit handles in each block, with one clock gate
-per entry. At 40 they hold 7,680 flops per block, and at 8 the unit's total
-falls by about a third. The first synthesis counts cells at 40, and the
-parameter is then set to the value that brings the unit nearest 325,000 cells
-as placed. Its value is readable as the QUEUE_DEPTH register.
+queue. It was planned at 40 and is accepted from 8 to 48. The queues are
+flops, 32 links of ``QUEUE_DEPTH`` six-bit handles in each block, with one
+clock gate per entry. At 8 the unit's total falls by about a third. The first
+synthesis counted 38,311 cells a block at 40, well short of the estimate,
+so the parameter is set to 48, the value in the accepted range that brings
+the unit nearest 325,000 cells as placed. At 48 the queues hold 9,216 flops
+a block. The value is readable as the QUEUE_DEPTH register, and the credit
+limits reset to it.
 
 Throughput and sizes
 ====================
@@ -244,13 +248,14 @@ traffic) to absorb a wait for credits before ``mci_ready`` falls.
 Credit round trip
 -----------------
 
-A cell issued with beat 0 in the output register in cycle 0 has beat 3
-written in every block in cycle 7. Its handle is queued in cycle 8, picked in
-cycle 9 and read in cycles 10 to 13. The credit leaves the block register by
-cycle 16 and updates the outstanding count in cycle 19, so the next issue can
-use it in cycle 20. The round trip is about 20 cycles, and at one cell every
-four cycles about five credits of each block are in use at full rate, far
-below the reset limit of 40.
+A cell with beat 0 in the output register at edge 0 has beat 3 written in
+every block, and its handle queued, at edge 7. It is picked at edge 9, and
+its beats are read from the buffer at edges 11 to 14. The credit leaves the
+block register at edge 15 and updates the outstanding count at edge 18, and
+a cell that waited only for it has beat 0 in the output register at edge
+22. The round trip is 22 cycles, so at one cell every four cycles about six
+credits of each block are in use at full rate, far below the reset limit of
+48.
 
 Cell buffer
 -----------
@@ -385,8 +390,8 @@ ingress    30,000  0.111 um2   3,330 um2     4,682 um2    64%         12,520 um2
 The macro areas come from the kit's LEF (256x64: 16.72 by 42.0 um, 128x64:
 8.36 by 33.6 um, 64x64: 8.36 by 28.0 um). The mean cell areas are estimates
 for scan netlists. The block's is higher because its descriptor queues put
-7,680 flops of about 0.29 um2 each, with their scan multiplexers, among its
-cells. The first synthesis replaces both figures.
+7,680 flops (at the planned depth of 40) of about 0.29 um2 each, with their
+scan multiplexers, among its cells. The first synthesis replaces both figures.
 
 Outline
 -------
@@ -524,12 +529,17 @@ Verification
 ============
 
 The reference model (``model/mcr_model.py``) follows this specification at
-cell level, in order of events rather than cycles. Its directed cases run
-under pytest. The unit testbench is written from this specification and the
-interface specification and checks every egress beat against its own
+cell level, in order of events rather than cycles. Where a rule depends on
+cycles it keeps the order alone: GT_DRAIN is 1 while a noted cell waits,
+without the 16 cycles that follow, and CREDITS_OWED reads 0 because a credit
+returns at once. Its directed cases run under pytest, and its deliberately
+wrong cases must fail. The unit testbench is written from this specification
+and the interface specification and checks every egress beat against its own
 scoreboard. Its sustained workload sends every cell to all four blocks with
 one link each and every link ready, and prints ``FIGURE ingress_beats_pct``
 and ``FIGURE egress_beats_pct``. Both must be 100.
 
-Every figure in this specification is derived from the kit's data and the
-estimates above. None is a measurement.
+The placed cell count comes from the sizing run, and the cycle counts of
+the RTL from its source and the testbench. Every other figure in this
+specification is derived from the kit's data and the estimates above, and
+none is a measurement.

@@ -8,7 +8,7 @@ as their conditions hold, and a returned credit is seen at once.
 from collections import deque
 import hashlib
 
-QUEUE_DEPTH = 40
+QUEUE_DEPTH = 48
 BLOCKS = 4
 LINKS = 32
 HANDLES = 64

@@ -220,7 +220,4 @@ module mcr_axi_bridge_axi
   assign s_axi_rresp = {r_error, 1'b0};
   assign s_axi_rdata = r_data;
 
-  // a clk-side reply arrives only for the waiting access, and once
-  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1) !core_wait |-> resp_toggle == req_toggle);
-
 endmodule

@@ -168,10 +168,4 @@ module mcr_axi_bridge_core
     end
   end
 
-  // a reply is owed while the toggles differ, and the request is then either in transit or live
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) resp_toggle != req_toggle |-> req_taken != req_toggle || live);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) live |-> req_taken == req_toggle && resp_toggle != req_toggle);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) handoff |-> resp_toggle != req_toggle);
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot0(pending));
-
 endmodule

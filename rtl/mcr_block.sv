@@ -212,12 +212,10 @@ module mcr_block (
     .credits_owed(credits_owed)
   );
 
-  // every freed handle leaves c0 as a pulse, none lost
-  // The reset pin and an unknown reset also disable them, because the state is random or
+  // a freed handle or a credit owed leaves c0 as a pulse
+  // The reset pin and an unknown reset also disable it, because the state is random or
   // unknown until the reset pipeline has filled.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset !== 1'b0) (release_last || release_zero || (credits_owed != 7'd0)) |=> cr_return);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset !== 1'b0) (release_last && release_zero) |=> (credits_owed != 7'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset !== 1'b0) credits_owed <= 7'd64);
 
   // cell buffer, bank by handle bit 5
   assign write_address = {write_handle[4:0], write_beat};

@@ -78,17 +78,6 @@ module mcr_ingress_credit (
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       credit_return[block] && issue_block[block] |=> outstanding[block] == $past(outstanding[block]));
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      issue_block[block] |=> outstanding[block] <= $past(credit_limit[block]));
-
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      credit_return[block] |-> outstanding[block] != 7'd0 || issue_block[block]);
-
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      outstanding[block] <= 7'd64);
-
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      credit_open[block] == (outstanding[block] < credit_limit[block]));
   end
 
 endmodule

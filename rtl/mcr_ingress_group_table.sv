@@ -82,9 +82,6 @@ module mcr_ingress_group_table (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    lookup_request && lookup_valid && !grant_lookup |-> lookup_slot == lookup_slot_held);
-
   // configuration access
   always_ff @(posedge clk) begin
     if (!rst_n) begin

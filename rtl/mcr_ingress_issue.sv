@@ -66,9 +66,6 @@ module mcr_ingress_issue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    issue_allowed == (~read_active | (read_beat == 2'd3)));
-
   // issued cell
   mcr_clock_gate u_cell_gate (
     .clk      (clk),

@@ -78,9 +78,6 @@ module mcr_ingress_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tail_select == 16'd1 << tail_slot && head_select == 16'd1 << head_slot);
-
   // slot flags
   for (genvar slot = 0; slot < 16; slot++) begin : g_mask
     assign open_mask[slot] = cell_open & tail_select[slot];

@@ -730,8 +730,9 @@ ingress                                      edges 5 to R+4     edge R+5
 ==================  ============================================================
 Signal              Behaviour
 ==================  ============================================================
-``mci_ready``       low after edge 5, and high again after edge R+5, so the
-                    first beat can be accepted at edge R+6.
+``mci_ready``       low after edge 4, one cycle before the ingress enters
+                    reset, and high again after edge R+5, so the first beat
+                    can be accepted at edge R+6.
 ``egN_valid``       low after edge 4, and stays low until new traffic reaches
                     the block. ``egN_link`` is 0 after edge 4.
 ``cfg_active``      blocks: 0 after edge 4, 1 after edge R+4. Ingress: 0 after
@@ -740,8 +741,9 @@ Signal              Behaviour
 ==================  ============================================================
 
 Blocks leave reset one cycle before the ingress, so no cell reaches a block in
-reset. Beats accepted at edges 0 to 5 are discarded, and no beat is accepted
-from edge 6 to edge R+5.
+reset. Beats accepted at edges 0 to 4 are discarded, and no beat is accepted
+from edge 5, the first edge at which the ingress is held in reset, to edge
+R+5.
 
 ``rst_n`` alone
 ---------------

@@ -90,7 +90,8 @@ module mcr_block (
   ) u_reset_pipeline (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst_n_out(rst_n_core)
+    .rst_n_out(rst_n_core),
+    .rst_n_early()
   );
 
   assign reset = !rst_n_core;

@@ -27,6 +27,7 @@ module mcr_ingress (
 );
 
   logic            core_rst_n;
+  logic            ready_rst_n;
 
   logic            stage_write;
   logic [5:0]      stage_write_addr;
@@ -92,13 +93,15 @@ module mcr_ingress (
     .STAGES(3)
   ) u_reset (
     .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n)
+    .rst_n_in   (rst_n),
+    .rst_n_out  (core_rst_n),
+    .rst_n_early(ready_rst_n)
   );
 
   mcr_ingress_receive u_receive (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .ready_rst_n     (ready_rst_n),
     .mci_data        (mci_data),
     .mci_side        (mci_side),
     .mci_valid       (mci_valid),

@@ -1,6 +1,7 @@
 module mcr_ingress_receive (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ready_rst_n,
   input  logic [511:0] mci_data,
   input  logic [31:0]  mci_side,
   input  logic         mci_valid,
@@ -180,13 +181,15 @@ module mcr_ingress_receive (
   // slot still being read out to the bus counts as taken.
   assign occupancy = {1'b0, cells_waiting} + {5'd0, open} + {5'd0, engine_reading};
 
+  // ready falls one cycle ahead of the reset, so that no beat is taken while
+  // the logic behind the port is in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b1;
       mci_ready <= 1'b0;
     end else begin
       room <= occupancy < 6'd16;
-      mci_ready <= room;
+      mci_ready <= room & ready_rst_n;
     end
   end
 

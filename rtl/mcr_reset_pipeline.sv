@@ -3,7 +3,8 @@ module mcr_reset_pipeline #(
 ) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic [STAGES-1:0] stage;
@@ -14,5 +15,6 @@ module mcr_reset_pipeline #(
   end
 
   assign rst_n_out = stage[STAGES-1];
+  assign rst_n_early = stage[STAGES-2];
 
 endmodule

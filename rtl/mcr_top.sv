@@ -103,7 +103,8 @@ module mcr_top
   ) u_reset_pipeline (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .rst_n_early()
   );
 
   // own chains are stitched in the flow

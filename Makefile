@@ -47,15 +47,16 @@ scan_stitch: $(DB_scan_stitch)
 detail_place: $(DB_detail_place)
 place: $(DB_detail_place)
 report: $(B)/timing.rpt
-views: $(B)/$(LEVEL).lef $(B)/placed.def
+views: $(B)/placed.def
 picture: $(B)/placed.png
 check: $(B)/check_floorplan.log
 
 # CI: each partition through placement, its floorplan check and the early
-# sign-off run. The top flow adds its own targets to CI_TARGETS.
+# sign-off run. The top flow adds its own targets to CI_TARGETS, and ci.mk
+# runs them as steps with the model tests and the testbench.
 CI_TARGETS += $(foreach p,$(PARTITIONS),$(p)-check $(p)-early) check-bad
-ci:
-	$(MAKE) $(CI_TARGETS)
+include scripts/checks.mk
+include ci.mk
 
 # mcr_block-place is make place LEVEL=mcr_block, and so on
 define partition_rule
@@ -89,11 +90,59 @@ $(eval $(call stage_rule,scan_stitch,detail_place))
 
 $(DB_global_place) $(DB_detail_place): THREADS = $(if $(filter mcr_block,$(LEVEL)),8,4)
 
+# clock tree, routing and finishing, timed at the slow and fast corners
+PYTHON_EXE ?= python3
+DB_cts = $(B)/8_cts.odb
+DB_global_route = $(B)/9_global_route.odb
+DB_detail_route = $(B)/10_detail_route.odb
+DB_eco = $(B)/11_eco.odb
+DB_finish = $(B)/12_finish.odb
+BACKEND_COMMON = flow/corners.tcl flow/$(LEVEL).tcl $(SDC) $(PARTITION_HOOK)
+export PARTITION_HOOK
+
+.PHONY: cts global_route detail_route eco finish gds timing_views handoff layout_signoff
+cts: $(DB_cts)
+global_route: $(DB_global_route)
+detail_route: $(DB_detail_route)
+eco: $(DB_eco)
+finish: $(DB_finish)
+gds: $(B)/final.gds
+timing_views: $(B)/$(LEVEL).slow.lib $(B)/$(LEVEL).fast.lib $(B)/$(LEVEL).typical.lib
+handoff: $(B)/final.gds timing_views $(B)/$(LEVEL).lef
+
+define backend_rule
+$(DB_$(2)): $(DB_$(1)) flow/$(2).tcl $(BACKEND_COMMON)
+	INPUT_DB=$$< OUTPUT_DB=$$@ SDC=$(SDC) REPORT_DIR=$(B) $$(ROUTER_RUN) -log $$(basename $$@).log flow/$(2).tcl
+endef
+$(eval $(call backend_rule,detail_place,cts))
+$(eval $(call backend_rule,cts,global_route))
+$(eval $(call backend_rule,global_route,detail_route))
+$(eval $(call backend_rule,detail_route,eco))
+$(eval $(call backend_rule,eco,finish))
+
+$(DB_global_route) $(DB_detail_route) $(DB_eco) $(DB_finish): THREADS = $(if $(filter mcr_block,$(LEVEL)),8,4)
+
+$(B)/final.def $(B)/final.v $(B)/$(LEVEL).lef: $(DB_finish)
+
+$(B)/final.gds: $(B)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --macros "$(MACROS_$(LEVEL))" --out $@ > $(B)/gds.log 2>&1
+
+# one corner a session, from constraints without port drivers
+$(B)/$(LEVEL).%.lib: $(DB_finish) flow/timing_view.tcl $(BACKEND_COMMON)
+	INPUT_DB=$< CORNERS=$* VIEW=$@ SDC=$(SDC) $(ROUTER_RUN) -log $(B)/timing_view.$*.log flow/timing_view.tcl
+
+$(B)/routed.png: $(B)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(B)/routed_picture.log 2>&1
+
+layout_signoff: $(B)/final.gds
+	signoff run signoff/$(LEVEL).toml -j 4 --only slack,electrical,clocks,routing,placement,macros,grid \
+	  --out build/signoff_$(LEVEL)_layout
+
 # timing at ss, views for the top and sign-off
 $(B)/timing.rpt: $(DB_detail_place) flow/report.tcl $(FLOW_COMMON)
 	INPUT_DB=$< REPORT_DIR=$(B) SDC=$(SDC) $(ROUTER_RUN) -log $(B)/report.log flow/report.tcl
 
-$(B)/$(LEVEL).lef $(B)/placed.def: $(DB_detail_place) flow/views.tcl $(FLOW_COMMON)
+$(B)/placed.def: $(DB_detail_place) flow/views.tcl $(FLOW_COMMON)
 	INPUT_DB=$< VIEW_DIR=$(B) SDC=$(SDC) $(ROUTER_RUN) -log $(B)/views.log flow/views.tcl
 
 $(B)/placed.png: $(B)/placed.def flow/picture.tcl

@@ -23,8 +23,12 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# A timing view is written without the port drivers (timing_view set), since
+# the timing model would count the clock driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

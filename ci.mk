@@ -1,0 +1,31 @@
+LEVELS = mcr_top mcr_ingress mcr_block
+SIGNOFF ?= signoff
+
+# checks run by sign-off on the sources at every landing
+FUNCTION_CHECKS = lock,design,bench,mutants
+
+OWN_CHECKS = xcheck xcheck-bad $(foreach p,$(PARTITIONS),$(p)-scan-flush $(p)-scan-flush-bad)
+
+CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(CI_TARGETS) $(OWN_CHECKS)
+
+.PHONY: ci test-model signoff-lock
+
+# every step runs, and the count closes the log
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+signoff-lock:
+	$(SIGNOFF) lock
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS)

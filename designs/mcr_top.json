@@ -94,7 +94,9 @@
  "macros": [
   "fakeram_256x64",
   "fakeregfile_64x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "mcr_ingress",
+  "mcr_block"
  ],
  "platform": "asap7",
  "flow": {

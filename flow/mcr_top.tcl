@@ -37,12 +37,22 @@ set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 50
+set hold_margin 5
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20.0
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
 
 # placement
 set place_density 0.55
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set scan_chains 2

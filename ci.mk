@@ -4,11 +4,14 @@ SIGNOFF ?= signoff
 # checks run by sign-off on the sources at every landing
 FUNCTION_CHECKS = lock,design,bench,mutants
 
-OWN_CHECKS = xcheck xcheck-bad $(foreach p,$(PARTITIONS),$(p)-scan-flush $(p)-scan-flush-bad)
+OWN_CHECKS = xcheck xcheck-bad $(foreach p,$(PARTITIONS),$(p)-scan-flush $(p)-scan-flush-bad) mcr_top-scan-flush
 
-CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(CI_TARGETS) $(OWN_CHECKS)
+# the partitions go first, since the top reads their views
+LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-final top-early
 
-.PHONY: ci test-model signoff-lock
+CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS)
+
+.PHONY: ci test-model signoff-lock top-early mcr_top-scan-flush
 
 # every step runs, and the count closes the log
 ci:
@@ -29,3 +32,10 @@ signoff-lock:
 
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS)
+
+top-early: build/mcr_top/placed.def
+	$(SIGNOFF) run signoff/mcr_top.toml --early build/mcr_top/placed.def
+
+# the top's chains run through the partitions' own
+mcr_top-scan-flush:
+	$(MAKE) scan-flush LEVEL=mcr_top

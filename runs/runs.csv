@@ -15,3 +15,23 @@ top_5,mcr_top,5272,global route,10351,,67.7,0.0,5.4,0,not routed,1874.8,154227.7
 block_5,mcr_block,41096,detailed placement,50444,0.640,13.0,0.0,7.8,0,not routed,8994.1,23063.9,
 ingress_5,mcr_ingress,10056,detailed placement,16310,0.578,18.6,0.0,9.5,0,not routed,2194.5,11887.9,
 block_6,mcr_block,41096,detailed placement,50646,0.642,11.8,0.0,8.7,0,not routed,9046.9,23063.9,mcr_block_subset_table
+block_7,mcr_block,41096,detailed route,58621,0.673,-6.3,-14.1,6.1,0,3451,9761.3,23063.9,mcr_block_pin_columns
+block_8,mcr_block,41096,finish,58621,0.673,-1.4,-2.1,6.0,0,0,9761.3,23063.9,mcr_block_pin_columns
+ingress_6,mcr_ingress,10056,global route,,,-34.5,-7745.0,10.0,0,not routed,,11887.9,mcr_ingress_passing_bus
+ingress_7,mcr_ingress,10056,finish,20912,0.614,7.3,0.0,7.1,0,2,2619.6,11887.9,mcr_ingress_passing_bus
+top_7,mcr_top,5272,finish,,,-14.2,-49.9,8.6,0,0,,154227.7,top-route
+top_8,mcr_top,5272,finish,,,11.1,0.0,8.6,0,0,,154227.7,top-route
+top_9,mcr_top,5272,detailed route (stopped),,,,,,0,82,,154227.7,top-route
+top_10,mcr_top,5272,finish,,,-164.6,-63423.4,5.2,0,0,,154227.7,top-route
+top_11,mcr_top,5272,global route (failed),,,,,,593,not routed,,154227.7,top-route
+top_12,mcr_top,5272,finish,22382,,-21.9,-80.6,5.0,0,0,2753.0,154227.7,top-route
+top_13,mcr_top,5272,finish,23309,,-14.9,-14.9,5.0,0,0,2842.4,154227.7,top-route
+top_14,mcr_top,5272,finish,23309,,5.1,0.0,4.9,0,0,2842.4,154227.7,top-route
+top_15,mcr_top,5272,global route (failed),,,,,,13,not routed,,154227.7,top-route
+top_16,mcr_top,5272,finish,19361,,-33.7,-516.1,3.5,0,0,2514.6,154227.7,top-route
+top_17,mcr_top,5272,finish,19539,,-43.4,-2548.0,5.2,0,0,2450.7,154227.7,top-route
+block_9,mcr_block,41096,finish after ECO,59086,0.675,5.0,0.0,6.0,0,0,9800.9,23063.9,mcr_block_pin_columns
+ingress_8,mcr_ingress,10056,finish after ECO,20912,0.614,13.8,0.0,7.1,0,2,2619.8,11887.9,mcr_ingress_passing_bus
+block_10,mcr_block,41096,finish after ECO,59081,0.675,6.2,0.0,4.5,0,0,9798.7,23063.9,mcr_block_pin_columns
+ingress_9,mcr_ingress,10075,finish after ECO,20866,0.614,10.1,0.0,9.8,0,2,2621.9,11887.9,mcr_ingress_passing_bus
+block_11,mcr_block,41096,finish after ECO,58622,0.673,5.1,0.0,4.6,0,0,9761.8,23063.9,mcr_block_pin_columns

@@ -320,11 +320,12 @@ been accepted may be withdrawn or changed. With credits available, the
 ingress accepts one beat in every cycle without end.
 
 Each cell reserves a staging slot at its beat 0 and holds it until it has
-been dropped or its beat 3 has been read out for issue. ``mci_ready`` looks
-at the slots as they were two cycles earlier, counting the cell being
-received and the cell being read out, and is high when fewer than 16 were
-taken then. The four beats that can arrive in those two cycles open at most
-one more slot, so a beat is never lost for lack of room. ``mci_ready`` can
+been dropped or its beat 3 has been read out for issue. ``mci_ready`` is
+high when fewer than 16 slots were taken in the cycle before, counting the
+cell being received and the cell being read out. A slot counts as taken from
+the second cycle after its beat 0 is accepted, so the four beats not yet
+counted open at most one more slot, and a beat is never lost for lack of
+room. ``mci_ready`` can
 fall between two beats of a cell. While the ingress is held up by credits,
 staging fills to 15 or 16 whole cells before ``mci_ready`` stays low.
 
@@ -832,7 +833,7 @@ under the same conditions.
    * - beat 3 of a cell accepted at the multicast ingress (edge a) to beat 0 of that
        cell in e0, no other cell waiting and credits available
      - 8 cycles
-     - 7 cycles
+     - 8 cycles
    * - e0 to the buffer write e4 in every block
      - 4 cycles (limit 5)
      - 4 cycles
@@ -846,7 +847,7 @@ under the same conditions.
    * - beat 3 accepted at the multicast ingress to beat 0 of the first copy at the
        egress port
      - 27 cycles
-     - 22 cycles
+     - 23 cycles
    * - buffer read of beat 3 of the last copy to c0
      - 3 cycles
      - 1 cycle

@@ -26,13 +26,17 @@ module mcr_ingress_receive (
   logic         beat_valid;
   logic [511:0] beat_data;
   logic [31:0]  beat_side;
+  logic [15:0]  lane_error;
+
+  logic         checked_valid;
+  logic [511:0] checked_data;
+  logic [15:0]  checked_side;
+  logic         parity_error;
 
   logic         start;
   logic         end_of_cell;
   logic         receive_error;
   logic         reserved_error;
-  logic         parity_error;
-  logic [15:0]  lane_error;
 
   logic         open;
   logic [1:0]   beat_index;
@@ -51,7 +55,6 @@ module mcr_ingress_receive (
   logic         receive_drop;
   logic         parity_drop;
   logic [5:0]   occupancy;
-  logic         room;
 
   // input registers at the pins
   always_ff @(posedge clk) begin
@@ -67,17 +70,30 @@ module mcr_ingress_receive (
     beat_side <= mci_side;
   end
 
-  // sideband checks
-  assign start = beat_side[0];
-  assign end_of_cell = beat_side[1];
-  assign receive_error = beat_side[2];
-  assign reserved_error = |beat_side[15:3];
-
+  // lane parity, registered with its beat
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     assign lane_error[lane] = ^{beat_side[16 + lane], beat_data[32 * lane +: 32]};
   end
 
-  assign parity_error = |lane_error;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_valid <= 1'b0;
+    end else begin
+      checked_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_data <= beat_data;
+    checked_side <= beat_side[15:0];
+    parity_error <= |lane_error;
+  end
+
+  // sideband checks
+  assign start = checked_side[0];
+  assign end_of_cell = checked_side[1];
+  assign receive_error = checked_side[2];
+  assign reserved_error = |checked_side[15:3];
 
   // framing
   // a cell that is dropped gives its slot back at once, so the next cell opens
@@ -98,7 +114,7 @@ module mcr_ingress_receive (
     receive_drop = 1'b0;
     parity_drop = 1'b0;
 
-    if (beat_valid && start) begin
+    if (checked_valid && start) begin
       cell_cancel = open;
       cell_open = ~end_of_cell;
       stage_write = ~end_of_cell;
@@ -109,7 +125,7 @@ module mcr_ingress_receive (
       receive_next = receive_error;
       parity_next = parity_error;
       framing_drops = {1'b0, open} + {1'b0, end_of_cell};
-    end else if (beat_valid && open) begin
+    end else if (checked_valid && open) begin
       stage_write = 1'b1;
       beat_index_next = beat_index + 2'd1;
       if (beat_index == 2'd3) begin
@@ -132,7 +148,7 @@ module mcr_ingress_receive (
         framing_drops = 2'd1;
         cell_cancel = 1'b1;
       end
-    end else if (beat_valid) begin
+    end else if (checked_valid) begin
       framing_drops = 2'd1;
     end
   end
@@ -144,7 +160,7 @@ module mcr_ingress_receive (
       reserved_seen <= 1'b0;
       receive_seen <= 1'b0;
       parity_seen <= 1'b0;
-    end else if (beat_valid) begin
+    end else if (checked_valid) begin
       open <= open_next;
       beat_index <= beat_index_next;
       reserved_seen <= reserved_next;
@@ -155,9 +171,9 @@ module mcr_ingress_receive (
 
   // staging write and lookup
   assign stage_write_addr = {tail_slot, write_index};
-  assign stage_write_data = beat_data;
+  assign stage_write_data = checked_data;
   assign lookup_request = cell_open;
-  assign lookup_group = beat_data[9:0];
+  assign lookup_group = checked_data[9:0];
 
   // drop events
   always_ff @(posedge clk) begin
@@ -175,21 +191,20 @@ module mcr_ingress_receive (
   end
 
   // ready
-  // ready looks at the slots as they were two cycles back. the four beats that
-  // can arrive beyond that state open at most one more slot, because a second
-  // one takes at least five, so ready stays high while one slot is free. the
-  // slot still being read out to the bus counts as taken.
+  // the slot flags run two cycles behind the port, and ready is registered
+  // straight from them, so the four beats that can arrive beyond that state
+  // open at most one more slot (a second one takes at least five). ready
+  // therefore stays high while one slot is free. the slot still being read
+  // out to the bus counts as taken.
   assign occupancy = {1'b0, cells_waiting} + {5'd0, open} + {5'd0, engine_reading};
 
   // ready falls one cycle ahead of the reset, so that no beat is taken while
   // the logic behind the port is in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 1'b1;
       mci_ready <= 1'b0;
     end else begin
-      room <= occupancy < 6'd16;
-      mci_ready <= room & ready_rst_n;
+      mci_ready <= (occupancy < 6'd16) & ready_rst_n;
     end
   end
 

@@ -52,8 +52,10 @@ scan-flush-bad: $(SCAN_NETLIST) $(SCAN_PARTITIONS_$(LEVEL))
 
 # four-state check of the top's control outputs after reset
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
-XCHECK_FILES = $(shell $(PYTHON) -c 'import json,sys; d = json.load(open(sys.argv[1])); \
-  print(" ".join(d["files"] + ["macros/%s.sv" % m for m in d["macros"]]))' designs/mcr_top.json) \
+# the SRAM macros come as models, the partitions as their RTL in the file list
+XCHECK_FILES = $(shell $(PYTHON) -c 'import json,os,sys; d = json.load(open(sys.argv[1])); \
+  models = ["macros/%s.sv" % m for m in d["macros"]]; \
+  print(" ".join(d["files"] + [m for m in models if os.path.exists(m)]))' designs/mcr_top.json) \
   tb/kit_cells.sv tb/mcr_xcheck_tb.sv
 
 $(XCHECK_DIR)/files.f: designs/mcr_top.json

@@ -124,7 +124,7 @@ $(DB_global_route) $(DB_detail_route) $(DB_eco) $(DB_finish): THREADS = $(if $(f
 
 $(B)/final.def $(B)/final.v $(B)/$(LEVEL).lef: $(DB_finish)
 
-$(B)/final.gds: $(B)/final.def flow/gds.py
+$(B)/final.gds: $(B)/final.def $(DB_finish) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --macros "$(MACROS_$(LEVEL))" --out $@ > $(B)/gds.log 2>&1
 
 # one corner a session, from constraints without port drivers

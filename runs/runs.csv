@@ -35,3 +35,4 @@ ingress_8,mcr_ingress,10056,finish after ECO,20912,0.614,13.8,0.0,7.1,0,2,2619.8
 block_10,mcr_block,41096,finish after ECO,59081,0.675,6.2,0.0,4.5,0,0,9798.7,23063.9,mcr_block_pin_columns
 ingress_9,mcr_ingress,10075,finish after ECO,20866,0.614,10.1,0.0,9.8,0,2,2621.9,11887.9,mcr_ingress_passing_bus
 block_11,mcr_block,41096,finish after ECO,58622,0.673,5.1,0.0,4.6,0,0,9761.8,23063.9,mcr_block_pin_columns
+ingress_10,mcr_ingress,10902,finish after ECO,,,15.3,0.0,9.7,0,1,,11887.9,mcr_ingress_passing_bus

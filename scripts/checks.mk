@@ -76,3 +76,116 @@ xcheck-bad: $(XCHECK_DIR)/files.f $(XCHECK_FILES)
 	  echo "four-state check passed without the core reset"; exit 1; fi
 	grep -m 5 "XCHECK X on" $(XCHECK_DIR)/bad.log
 	grep "^XCHECK FAIL:" $(XCHECK_DIR)/bad.log
+
+# route check
+# The router's DRC reports, the final timing at each corner and the final
+# layout's wiring, against the open items in signoff/pending. The reports are
+# read as the flow left them, and the flow is not run.
+ROUTE_LEVELS = mcr_block mcr_ingress mcr_top
+ROUTE_DRC = route_drc.rpt final_drc.rpt
+ROUTE_SETUP = final_timing.rpt
+ROUTE_HOLD = final_hold.slow.rpt final_hold.fast.rpt
+ROUTE_DRC_mcr_top = route_drc.rpt
+ROUTE_SETUP_mcr_top = final_setup.rpt
+ROUTE_HOLD_mcr_top = final_hold_ss.rpt final_hold_ff.rpt
+route_reports = $(addprefix $(3) build/$(1)/,$(if $(ROUTE_$(2)_$(1)),$(ROUTE_$(2)_$(1)),$(ROUTE_$(2))))
+ROUTE_CHECK = $(PYTHON) scripts/route_check.py
+ROUTE_PENDING = signoff/pending
+
+.PHONY: $(ROUTE_LEVELS:%=%-route-check) route-check-bad
+$(ROUTE_LEVELS:%=%-route-check): %-route-check:
+	mkdir -p $(CHECKS_DIR)
+	$(ROUTE_CHECK) --level $* $(call route_reports,$*,DRC,--drc) $(call route_reports,$*,SETUP,--setup) \
+	  $(call route_reports,$*,HOLD,--hold) --def build/$*/final.def --pending $(ROUTE_PENDING) \
+	  > $(CHECKS_DIR)/route_$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/route_$*.log; exit $$status
+
+# The route check must fail on crafted reports with one violation of each
+# kind and a stale row, pass once each is listed, and fail on a missing, a
+# garbled or an older report.
+ROUTE_BAD = $(CHECKS_DIR)/route_bad
+ROUTE_CASE = tests/cases/bad/route
+ROUTE_BAD_RUN = $(ROUTE_CHECK) --level mcr_block --setup $(ROUTE_BAD)/setup.rpt --hold $(ROUTE_BAD)/hold_ss.rpt \
+  --hold $(ROUTE_BAD)/hold_ff.rpt --def $(ROUTE_BAD)/final.def
+define route_bad_case
+	if $(ROUTE_BAD_RUN) $(1) > $(ROUTE_BAD)/$(2).log 2>&1; then \
+	  cat $(ROUTE_BAD)/$(2).log; echo "route check passed the $(2) case"; exit 1; fi
+	grep $(3) $(ROUTE_BAD)/$(2).log
+endef
+
+route-check-bad:
+	rm -rf $(ROUTE_BAD) && mkdir -p $(ROUTE_BAD)
+	cp $(ROUTE_CASE)/* $(ROUTE_BAD)/ && touch $(ROUTE_BAD)/*
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_stale,unlisted, \
+	  -e "FAIL   route_drc .* not listed" -e "FAIL   setup/SS .* not listed" -e "FAIL   hold/FF .* not listed" \
+	  -e "FAIL   unrouted   1 of 3 nets" -e "FAIL   hold/SS .* (stale row)")
+	test $$(grep -c "^FAIL" $(ROUTE_BAD)/unlisted.log) -eq 5
+	$(ROUTE_BAD_RUN) --drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_listed > $(ROUTE_BAD)/listed.log 2>&1 \
+	  || (cat $(ROUTE_BAD)/listed.log; echo "route check failed with every item listed"; exit 1)
+	grep -c "^LISTED" $(ROUTE_BAD)/listed.log
+	$(call route_bad_case,--drc $(ROUTE_BAD)/no_such.rpt --pending $(ROUTE_BAD)/pending_listed,missing,"no_such.rpt: missing")
+	$(call route_bad_case,--drc $(ROUTE_BAD)/garbled_drc.rpt --pending $(ROUTE_BAD)/pending_listed,garbled,"line not understood")
+	touch -d '+1 minute' $(ROUTE_BAD)/route_drc.rpt
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_listed,older,"older than the router")
+
+# clock spread at port and station registers
+# The router writes the flat arrivals (tools/spread.mk). The stations hold
+# whole buses: u_db_station db_valid, db_beat, db_data, db_enable and
+# db_subset (1 + 2 + 576 + 4 + 32), u_cr_station one credit a block, and
+# each passing-bus stage 576 bits.
+SPREAD_DIR = build/checks_spread
+SPREAD_LEVELS = mcr_block mcr_ingress
+SPREAD_CORNERS = slow fast
+SPREAD_INSTANCES = u_ingress=mcr_ingress u_block0=mcr_block u_block1=mcr_block u_block2=mcr_block u_block3=mcr_block
+SPREAD_STATIONS = u_db_station=615 u_cr_station=4 u_pb_stage1=576 u_pb_stage2=576
+clock_spread_check = $(PYTHON) scripts/clock_spread.py \
+  $(foreach level,$(SPREAD_LEVELS),--registers $(level)=$(1)/$(level).registers) \
+  $(addprefix --instance ,$(SPREAD_INSTANCES)) $(addprefix --station ,$(2)) $(addprefix --arrivals ,$(3))
+
+.PHONY: clock-spread-bad slvt-share slvt-share-bad
+
+# The check must pass the crafted arrivals as they stand, and fail with a
+# spread of 130 ps at FF, with an empty file and with one port register of
+# u_block2 left out.
+SPREAD_CASES = tests/cases/clock_spread
+SPREAD_CASE_STATIONS = u_db_station=2 u_cr_station=1 u_pb_stage1=1 u_pb_stage2=1
+spread_case = $(call clock_spread_check,$(SPREAD_CASES),$(SPREAD_CASE_STATIONS),$(SPREAD_CASES)/arrivals.slow.txt $(SPREAD_CASES)/arrivals.$(1).txt)
+define spread_bad_case
+	if $(call spread_case,fast_$(1)) > $(SPREAD_DIR)/bad/$(1).log 2>&1; then \
+	  cat $(SPREAD_DIR)/bad/$(1).log; echo "clock spread passed the $(1) case"; exit 1; fi
+	grep "$(2)" $(SPREAD_DIR)/bad/$(1).log
+endef
+
+clock-spread-bad:
+	mkdir -p $(SPREAD_DIR)/bad
+	$(call spread_case,fast) > $(SPREAD_DIR)/bad/good.log 2>&1 || (cat $(SPREAD_DIR)/bad/good.log; exit 1)
+	$(call spread_bad_case,wide,clk spread 130.0 ps over 120 ps)
+	$(call spread_bad_case,empty,has no corner and mode header)
+	$(call spread_bad_case,short,1 of 3 port registers of u_block2 not timed)
+
+# SLVT share of the routed unit
+# The DEFs are no prerequisites, since their own rules would rebuild a level
+# whose stages are newer.
+SLVT_KIT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef) \
+  $(foreach m,$(sort $(MACROS_mcr_block) $(MACROS_mcr_ingress)),$(PLATFORM_DIR)/lef/$(m).lef)
+slvt_share = $(PYTHON) scripts/slvt_share.py --top $(1) $(addprefix --partition ,$(2)) \
+  $(addprefix --lef ,$(SLVT_KIT_LEFS) $(3))
+
+slvt-share:
+	mkdir -p $(CHECKS_DIR)
+	$(call slvt_share,build/mcr_top/final.def,$(PARTITIONS:%=build/%/final.def),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef)) \
+	  --report $(CHECKS_DIR)/slvt_share.txt
+
+# The share must fail on a crafted unit with three SLVT cells in ten at
+# every level, and on a block DEF without cells.
+SLVT_CASES = tests/cases/slvt
+define slvt_bad_case
+	if $(call slvt_share,$(SLVT_CASES)/mcr_top.def,$(SLVT_CASES)/$(1).def,$(SLVT_CASES)/mcr_block.lef) \
+	  > $(SPREAD_DIR)/bad/slvt_$(1).log 2>&1; then \
+	  cat $(SPREAD_DIR)/bad/slvt_$(1).log; echo "SLVT share passed $(1)"; exit 1; fi
+	grep "$(2)" $(SPREAD_DIR)/bad/slvt_$(1).log
+endef
+
+slvt-share-bad:
+	mkdir -p $(SPREAD_DIR)/bad
+	$(call slvt_bad_case,mcr_block,SLVT FAIL: 30.0% of the unit's 50 cells)
+	$(call slvt_bad_case,mcr_block.empty,no standard cells)

@@ -6,3 +6,14 @@
 # sixteen small buffers on each bit of the distribution bus, which then missed
 # setup into block 3 by 165 ps.
 set_signoff_parts -noise_cures 0
+
+# repair on extracted parasitics, rerouted and extracted again each round
+proc repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
+
+# Area counts for little in the top's spine and channels, so the repair may
+# spend more of it on the last picoseconds of the long crossings than its
+# default price allows.
+set_opt_config -area_per_period 20

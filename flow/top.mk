@@ -21,7 +21,8 @@ TOP_DB_detail_place = $(TOP_DIR)/8_detail_place.odb
 TOP_DB_global_route = $(TOP_DIR)/9_global_route.odb
 TOP_DB_cts = $(TOP_DIR)/10_cts.odb
 TOP_DB_detail_route = $(TOP_DIR)/11_detail_route.odb
-TOP_DB_finish = $(TOP_DIR)/12_finish.odb
+TOP_DB_eco = $(TOP_DIR)/12_eco.odb
+TOP_DB_finish = $(TOP_DIR)/13_finish.odb
 
 # scripts of each stage; taps and the scan swap are shared with the partitions
 TOP_SCRIPT_floorplan = flow/top/floorplan.tcl
@@ -33,7 +34,7 @@ TOP_SCRIPT_scan_stitch = flow/top/scan_stitch.tcl
 TOP_SCRIPT_detail_place = flow/top/detail_place.tcl
 
 .PHONY: top top-synth top-floorplan top-power top-place top-route top-picture top-clean
-.PHONY: top-cts top-detail-route top-finish top-gds top-final
+.PHONY: top-cts top-detail-route top-eco top-finish top-gds top-final
 
 top: top-route top-picture
 top-final: top-gds $(TOP_DIR)/final.png
@@ -45,6 +46,7 @@ top-route: $(TOP_DB_global_route)
 top-picture: $(TOP_DIR)/placed.png
 top-cts: $(TOP_DB_cts)
 top-detail-route: $(TOP_DB_detail_route)
+top-eco: $(TOP_DB_eco)
 top-finish: $(TOP_DB_finish)
 top-gds: $(TOP_DIR)/final.gds
 
@@ -86,8 +88,12 @@ $(TOP_DB_cts): $(TOP_DB_global_route) flow/top/cts.tcl $(TOP_COMMON) $(TOP_PARTI
 $(TOP_DB_detail_route): $(TOP_DB_cts) flow/top/detail_route.tcl $(TOP_COMMON)
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(ROUTER_RUN) -log $(TOP_DIR)/11_detail_route.log flow/top/detail_route.tcl
 
-$(TOP_DB_finish) $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DB_detail_route) flow/top/finish.tcl $(TOP_COMMON)
-	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$(TOP_DB_finish) $(ROUTER_RUN) -log $(TOP_DIR)/12_finish.log flow/top/finish.tcl
+# last repair on the routed database
+$(TOP_DB_eco): $(TOP_DB_detail_route) flow/top/eco.tcl $(TOP_COMMON)
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(ROUTER_RUN) -log $(TOP_DIR)/12_eco.log flow/top/eco.tcl
+
+$(TOP_DB_finish) $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DB_eco) flow/top/finish.tcl $(TOP_COMMON)
+	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$(TOP_DB_finish) $(ROUTER_RUN) -log $(TOP_DIR)/13_finish.log flow/top/finish.tcl
 
 # stream: the kit's cells and each partition's own GDS in place of its abstract
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/gds.py $(TOP_PARTITION_GDS)

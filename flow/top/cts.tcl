@@ -18,6 +18,14 @@ set clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# clk balanced through the hierarchy
+# The tree builder left the top's registers up to 150 ps apart, with
+# u_pb_stage2 alone some 110 ps after the others, and the partitions' pins up
+# to 60 ps apart, which broke the port skew limit and the passing bus's output
+# budget. Two rounds, since the stages of the first shift their neighbours.
+balance_clock clk
+balance_clock clk
+
 # axi_clk balanced to clk at the bridge
 # The two trees are built apart, and the small axi_clk tree ends some 300 ps
 # before clk. A chain of buffers at its port delays it until its mean arrival
@@ -37,6 +45,7 @@ while {[bridge_arrival axi_clk] + $clock_delay_step / 2.0 < [bridge_arrival clk]
 }
 puts [format "axi_clk: %d delay stages, mean arrival at the bridge %.1f ps against %.1f ps of clk" \
   $stages [bridge_arrival axi_clk] [bridge_arrival clk]]
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup > $::env(REPORT_DIR)/cts_skew.rpt

@@ -59,6 +59,25 @@ if {$surplus > 0} {
 }
 set_dont_touch [get_cells axi_clk_delay*]
 
+# clk balanced again on the routed trees
+# The estimates put the top's wire-bound tree up to 40 ps away from the
+# routed one, against the partitions' own trees in their views. Taking
+# stages off the partitions alone moved the routes of the distribution bus
+# into block 3 by 90 ps (run top_28), so every leaf is set again.
+lappend touched {*}[balance_clock clk]
+
+# The changed clock nets are routed and extracted before the repair, which
+# otherwise times them on stale wires.
+detailed_placement
+destroy_wires $touched
+global_route
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/route.spef
+read_spef $report_dir/route.spef
+set touched {}
+
 # setup and hold on extracted wires
 # scan_en stays free for hold, so that shift paths get their hold cells too.
 set before [dict create]
@@ -86,12 +105,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement
 
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_wires $touched
 
 # The extraction drops the router's patches, so the router runs once more,
 # also where no net was touched.

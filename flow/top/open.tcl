@@ -64,6 +64,10 @@ if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
   source $::env(ROUTER_HOOK)
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+# The hold buffers on the egress outputs filled the south port strip: at FF
+# a block's output launches some 35 ps before the mean of the top's wire-bound
+# tree, which took five BUFx2 a bit. The HB delay cells give that in one or two.
+unset_dont_use {HB*xp67_ASAP7*}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,4 +95,127 @@ proc bridge_arrival {clock} {
     }
   }
   expr {$total / $count}
+}
+
+proc pin_slew {pin} {
+  if {[catch {get_property $pin slew_max_rise} slew] || $slew eq ""} {
+    error "no slew at [get_full_name $pin]"
+  }
+  return $slew
+}
+
+# latency inside a partition from its view: the mean of the rising
+# min_clock_tree_path and max_clock_tree_path tables at the pin's slew
+proc view_latency {lib slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+      error "$lib: no $kind table"
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([^"]+)"\)} $text -> index]} {
+      error "$lib: no index for $template"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set low [lindex $index [expr {$i - 1}]]
+      set high [lindex $index $i]
+      if {$slew <= $high} {
+        set start [lindex $values [expr {$i - 1}]]
+        set value [expr {$start + ($slew - $low) / double($high - $low) * ([lindex $values $i] - $start)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2.0}
+}
+
+proc destroy_wires {names} {
+  foreach name [lsort -unique $names] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# timing views at SS, by master
+set slow_views [dict create]
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  foreach view $::env(PARTITION_VIEWS) {
+    dict set slow_views [file tail $view] $view.slow.lib
+  }
+}
+
+# clk balanced through the hierarchy
+# Each leaf of the top's tree counts with the mean arrival at its registers,
+# and each partition with its pin's arrival plus the latency inside from its
+# view. Every leaf or partition pin that ends earlier than the latest by more
+# than half a step gets delay stages at its input. The stages are kept from
+# repair, which would size them down, and the nets that they touch are
+# returned.
+proc leaf_registers {clock} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ mcr_*"] -filter "is_register_clock == true"] {
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend leaves [get_full_name $driver] $pin
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc clock_ends {clock} {
+  set ends [dict create]
+  dict for {leaf pins} [leaf_registers $clock] {
+    set cell [get_cells $leaf]
+    set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+    dict set ends $leaf [list [get_pins $leaf/$input] [mean_arrival $pins]]
+  }
+  foreach inst [get_cells -filter "ref_name =~ mcr_*"] {
+    set name [get_full_name $inst]
+    set pin [get_pins $name/clk]
+    set latency [view_latency [dict get $::slow_views [get_property $inst ref_name]] [pin_slew $pin]]
+    dict set ends $name [list $pin [expr {[get_property $pin arrival_max_rise] + $latency}]]
+  }
+  return $ends
+}
+
+proc balance_clock {clock} {
+  set ends [clock_ends $clock]
+  set latest [tcl::mathfunc::max {*}[lmap {name end} $ends { lindex $end 1 }]]
+  set touched {}
+  set inserted 0
+  dict for {name end} $ends {
+    lassign $end pin arrival
+    set stages [expr {int(round(($latest - $arrival) / $::clock_delay_step))}]
+    for {set i 0} {$i < $stages} {incr i} {
+      set stage [insert_buffer -buffer_cell $::clock_delay_cell -load_pins [list $pin] \
+        -buffer_name ${clock}_balance -net_name ${clock}_balance]
+      set_dont_touch $stage
+      foreach net [get_nets -of_objects [get_pins [get_full_name $stage]/*]] {
+        lappend touched [get_full_name $net]
+      }
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap {name end} [clock_ends $clock] { lindex $end 1 }]
+  puts [format "%s: %d leaves and partitions, %d delay stages, from %.1f to %.1f ps" $clock [dict size $ends] \
+    $inserted [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  return $touched
 }

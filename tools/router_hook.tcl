@@ -8,8 +8,11 @@
 set_signoff_parts -noise_cures 0
 
 # repair on extracted parasitics, rerouted and extracted again each round
+# Three rounds that each had to gain 0.2% of the period stopped at -16 ps
+# on the paths from block 3 to the bridge. Six rounds that route for any
+# gain met them (+0.6 ps).
 proc repair_routed {setup_margin hold_margin} {
-  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -rounds 6 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
 

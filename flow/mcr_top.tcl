@@ -25,7 +25,9 @@ set pin_sides {
   top {s_axi_* clk axi_clk rst_n axi_rst_n scan_*}
 }
 set horizontal_pin_layers {M4 M6}
-set vertical_pin_layers {M5 M7}
+# The north pins stay off M7, whose supply straps they would cross: with the
+# M8 and M9 grid of the integration notes, scan_out[3] on M7 shorted to one.
+set vertical_pin_layers {M5}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -34,8 +36,10 @@ set tap_distance 25
 # power
 set rail_width 0.018
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# M8 and M9 as the integration notes derive them, 2.0 um straps with VDD and
+# VSS alternating at a 6.0 um pair pitch
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -36,3 +36,17 @@ block_10,mcr_block,41096,finish after ECO,59081,0.675,6.2,0.0,4.5,0,0,9798.7,230
 ingress_9,mcr_ingress,10075,finish after ECO,20866,0.614,10.1,0.0,9.8,0,2,2621.9,11887.9,mcr_ingress_passing_bus
 block_11,mcr_block,41096,finish after ECO,58622,0.673,5.1,0.0,4.6,0,0,9761.8,23063.9,mcr_block_pin_columns
 ingress_10,mcr_ingress,10902,finish after ECO,,,15.3,0.0,9.7,0,1,,11887.9,mcr_ingress_passing_bus
+top_18,mcr_top,5272,global route (failed),,,,,,,not routed,,154227.7,top-clock-balance
+top_19,mcr_top,5272,finish,17131,,-59.0,-1521.2,5.1,0,0,2313.4,154227.7,top-clock-balance
+top_20,mcr_top,5272,detailed route (stopped),,,,,,,,,154227.7,top-clock-balance
+top_21,mcr_top,5272,finish,17150,,-59.0,-1511.6,5.1,0,0,2314.5,154227.7,top-clock-balance
+top_22,mcr_top,5272,finish,22549,,-23.8,-3918.9,5.3,0,0,2760.8,154227.7,top-clock-balance
+top_23,mcr_top,5272,finish,20587,,-18.8,-92.6,0.9,0,0,2466.8,154227.7,top-clock-balance
+top_24,mcr_top,5272,finish after ECO,21126,,-4.1,-5.0,0.9,0,0,2501.0,154227.7,top-clock-balance
+top_26,mcr_top,5272,finish after ECO,16786,,-4.3,-4.3,5.1,0,0,2154.9,154227.7,top-clock-balance
+top_27,mcr_top,5272,finish after ECO,17239,,-16.4,-398.0,5.1,0,0,2133.1,154227.7,top-clock-balance
+top_28,mcr_top,5272,finish after ECO,16551,,-107.6,-5871.4,5.0,0,0,2087.8,154227.7,top-clock-balance
+top_29,mcr_top,5272,finish after ECO,17239,,-16.4,-398.0,5.1,0,0,2133.1,154227.7,top-clock-balance
+top_30,mcr_top,5272,finish after ECO,17528,,0.6,0.0,5.1,0,0,2179.0,154227.7,top-clock-balance
+top_31,mcr_top,5272,finish after ECO,22231,,3.8,0.0,5.1,0,0,2899.7,154227.7,top-clock-balance
+block_12,mcr_block,41096,finish after ECO,,,-8.4,-30.8,,0,0,,23063.9,mcr_block_ir_grid

@@ -10,6 +10,7 @@ PYTHON ?= python3
 THREADS = 4
 
 include tools/tools.mk
+include tools/flat.mk
 CI_TARGETS =
 -include flow/top.mk
 
@@ -56,6 +57,9 @@ check: $(B)/check_floorplan.log
 # runs them as steps with the model tests and the testbench.
 CI_TARGETS += $(foreach p,$(PARTITIONS),$(p)-check $(p)-early) check-bad
 include scripts/checks.mk
+include scripts/coverage.mk
+include tools/equivalence.mk
+include tools/spread.mk
 include ci.mk
 
 # mcr_block-place is make place LEVEL=mcr_block, and so on

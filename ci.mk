@@ -6,25 +6,45 @@ FUNCTION_CHECKS = lock,design,bench,mutants
 
 OWN_CHECKS = xcheck xcheck-bad $(foreach p,$(PARTITIONS),$(p)-scan-flush $(p)-scan-flush-bad) mcr_top-scan-flush
 
-# The partitions go first, since the top reads their views. The top stops at
-# global route: its detailed-route stage overflowed global routing in the
-# latest clean rebuild, an open item.
-LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-route top-early
+# The partitions go first, since the top reads their views.
+LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-final top-early
 
-CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS)
+# checks on the routed layouts, and each one's bad input
+ROUTED_CHECKS = $(foreach l,$(LEVELS),$(l)-route-check $(l)-equivalence) flat-timing clock-spread slvt-share bus-plan-check
+BAD_INPUT_CHECKS = route-check-bad equivalence-bad flat-timing-bad clock-spread-bad slvt-share-bad bus-plan-check-bad
+
+CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS) \
+  $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
 
 .PHONY: ci test-model signoff-lock top-early mcr_top-scan-flush
 
 # every step runs, and the count closes the log
-ci:
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Sign-off: every level from the sources to GDS, the command's whole run at
+# each, one at a time, and every own check. Run from a clean checkout.
+SIGNOFF_JOBS = 6
+SIGNOFF_STEPS = test-model signoff-lock $(LAYOUT_STEPS) $(foreach l,$(PARTITIONS) mcr_top,whole-$(l)) \
+  $(OWN_CHECKS) $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
+
+.PHONY: signoff
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+whole-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 test-model:
 	$(PYTHON) -m pytest -q tests

@@ -49,6 +49,8 @@ set clock_cluster_diameter 50
 set hold_margin 5
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_step 20.0
+set clock_wire_length 200
+set clock_wire_buffer BUFx12f_ASAP7_75t_L
 
 # routing
 set min_routing_layer M2

@@ -219,3 +219,9 @@ proc balance_clock {clock} {
     $inserted [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   return $touched
 }
+
+proc pin_location {pin} {
+  set iterm [$::block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  list [microns $x] [microns $y]
+}

@@ -49,4 +49,7 @@ top_28,mcr_top,5272,finish after ECO,16551,,-107.6,-5871.4,5.0,0,0,2087.8,154227
 top_29,mcr_top,5272,finish after ECO,17239,,-16.4,-398.0,5.1,0,0,2133.1,154227.7,top-clock-balance
 top_30,mcr_top,5272,finish after ECO,17528,,0.6,0.0,5.1,0,0,2179.0,154227.7,top-clock-balance
 top_31,mcr_top,5272,finish after ECO,22231,,3.8,0.0,5.1,0,0,2899.7,154227.7,top-clock-balance
-block_12,mcr_block,41096,finish after ECO,,,-8.4,-30.8,,0,0,,23063.9,mcr_block_ir_grid
+block_12,mcr_block,41096,trial grid: finish after ECO,,,-8.4,-30.8,,0,0,,23063.9,mcr_block_ir_grid
+top_32,mcr_top,5272,finish after ECO,22231,,3.8,0.0,5.1,0,0,2899.7,154227.7,top-clock-balance
+top_35,mcr_top,5272,finish after ECO,,,-70.1,-8792.7,5.1,0,0,,154227.7,top-clock-balance
+top_36,mcr_top,5272,finish after ECO,22232,,2.3,0.0,5.2,0,0,2897.8,154227.7,top-clock-balance

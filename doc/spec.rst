@@ -365,8 +365,8 @@ input is driven by ``BUFx2_ASAP7_75t_L``, and its estimate includes about
 25 ps for that buffer and its slow input edge. It has the least margin. A port register may sit up to
 32 ps (5%) from the mean clock arrival, so ``u_pb_stage1`` is clocked no
 earlier than the mean. The lengths follow from the floorplan below. The
-flat slack of every segment at SS and FF is recorded in the bus plan's run
-record, and these estimates are replaced by those figures.
+flat slack of every segment at SS and FF, taken from the routed layout, is
+given in the bus plan document, and replaces these estimates.
 
 Floorplan
 =========

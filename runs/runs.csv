@@ -53,3 +53,6 @@ block_12,mcr_block,41096,trial grid: finish after ECO,,,-8.4,-30.8,,0,0,,23063.9
 top_32,mcr_top,5272,finish after ECO,22231,,3.8,0.0,5.1,0,0,2899.7,154227.7,top-clock-balance
 top_35,mcr_top,5272,finish after ECO,,,-70.1,-8792.7,5.1,0,0,,154227.7,top-clock-balance
 top_36,mcr_top,5272,finish after ECO,22232,,2.3,0.0,5.2,0,0,2897.8,154227.7,top-clock-balance
+top_37,mcr_top,5272,finish after ECO,,,6.0,0.0,5.2,0,0,,154227.7,top-clock-balance
+top_38,mcr_top,5272,finish after ECO,22248,,6.7,0.0,5.2,0,0,2896.8,154227.7,top-clock-balance
+top_39,mcr_top,5272,finish after ECO,,,-44.9,-30694.2,5.0,0,0,,154227.7,top-clock-balance

@@ -167,6 +167,13 @@ The unit's own sign-off feeds each rail at these bump positions on M9, not
 over all its straps, so the figure it reports holds only when the chip keeps
 them.
 
+With the top's own cells alone, the top drops 1.63% on VDD and 1.80% on VSS
+on this grid (run top_31). The whole sign-off run on run top_36 adds each
+partition's power from its own whole run, 1.18 W for the unit, and reads
+9.35% and 10.39% at the blocks' supply pins. The derivation above, made from
+the SRAM power alone, does not cover that power, and the grid and bump pitch
+are open.
+
 Scan
 ====
 

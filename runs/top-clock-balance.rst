@@ -2,12 +2,12 @@ Top clock balance, last repair and supply grid
 ==============================================
 
 The top was rebuilt from the partitions of runs block_11 and ingress_10.
-Runs top_18 to top_32 took it from a detailed-route stage that overflowed
+Runs top_18 to top_36 took it from a detailed-route stage that overflowed
 global routing to a routed layout that meets setup and hold in the flow's own
-timing, with its clock arrivals through the hierarchy within 63 ps, and with
-the M8 and M9 grid that the integration notes derive. ``top_32`` is the
-layout in ``build/mcr_top``; it rebuilt ``top_31`` from the committed
-scripts.
+timing, with its clock arrivals through the hierarchy within 63 ps at SS, and
+with the M8 and M9 grid that the integration notes derive. ``top_36`` is the
+layout in ``build/mcr_top``. Run top_32 rebuilt ``top_31`` from the committed
+scripts byte for byte.
 
 .. image:: top-clock-balance.png
 
@@ -32,10 +32,16 @@ top_27   balance again on the routed trees                   17,239   -16.4     
 top_28   only the partitions again on the routed trees       16,551   -107.6    -5,871    5.0
 top_30   six repair rounds that route for any gain           17,528   +0.6      0.0       5.1        -4.2
 top_31   integration grid on M8 and M9, north pins on M5     22,231   +3.8      0.0       5.1        -20.4
+top_35   long clock wires buffered at the tree                        -70.1     -8,793    5.1
+top_36   long clock wires buffered on the routed database    22,232   +2.3      0.0       5.2        -20.1
+top_37   last repair with TT loaded as well                           +6.0      0.0       5.2
+top_38   last repair held to 290 ps of slew                  22,248   +6.7      0.0       5.2
+top_39   supply vias to M7 spread to 0.078 um                         -44.9     -30,694   5.0
 =======  ==================================================  =======  ========  ========  =========  =========
 
 Cells are the top's own, with hold and delay cells. Every run routed with no
-router DRC marker. Run top_20 stopped on a script fault, top_25 was stopped
+router DRC marker. Runs top_37 to top_39 were built in a folder of their own
+and not kept; top_37's figures are the last repair's own. Run top_20 stopped on a script fault, top_25 was stopped
 when it began to rebuild a partition, and top_29 rebuilt top_27 exactly.
 
 Global routing in the south port strip
@@ -82,6 +88,7 @@ Run      SS              FF
 top_27   56.0 ps         59.3 ps
 top_30   56.1 ps         59.6 ps
 top_31   63.2 ps         65.0 ps
+top_36   63.1 ps         74.4 ps
 =======  ==============  ==============
 
 The repair before detailed routing had timed the ``axi_clk`` delay chain
@@ -114,9 +121,22 @@ a landing covers at most one strap. With 2.0 um straps alternating at a
     VDD: 1.63 % at 28.6 mW
     VSS: 1.80 %
 
-against the 2.0% limit. That grid had shorted ``scan_out[3]`` on M7 to a
-supply strap at the north edge before. The north pins now use M5 alone,
-which no strap of the top occupies.
+against the 2.0% limit, with the power of the top's own cells (28.6 mW).
+That grid had shorted ``scan_out[3]`` on M7 to a supply strap at the north
+edge before. The north pins now use M5 alone, which no strap of the top
+occupies.
+
+The whole sign-off run adds each partition's power from that partition's own
+whole run, 1.18 W for the unit, and the drop then rises to 9.35% on VDD and
+10.39% on VSS, at the blocks' supply pins::
+
+    fail drop/VDD: 9.3479 % (at most 2), 65.4 mV at u_block3 (612.36, 88.089)
+    fail drop/VSS: 10.387 % (at most 2), 72.7 mV at u_block0 (147.528, 87.705)
+
+The integration notes derived the bump pitch from the SRAM power alone, and
+the blocks take their current through the top's M7 straps onto their M6 pins.
+Both need to be derived again for the unit's whole power; the drop stands in
+``signoff/pending``.
 
 Flat timing of ``top_31`` misses setup at SS by 20.4 ps on the first
 passing-bus segment and on some ``mci_data`` inputs into the ingress, where
@@ -124,12 +144,56 @@ the flow's own timing meets them; flat timing measures the input budgets from
 the mean arrival of all registers, the partitions' included. Hold is met in
 both modes at both corners.
 
+Long clock wire
+---------------
+
+The first whole sign-off run, on ``top_32``, read a 379 ps slew at
+``clkbuf_8_2_0_clk/A`` against the libraries' 320 ps limit, at the end of a
+290 um wire from a ``BUFx16f`` near the root. The tree builder had already
+warned of it::
+
+    [WARNING CTS-0915] 1 clock net(s) may not reach the rails within a pulse ...
+    The worst is at clknet_7_1_0_clk: slews of 350 and 347 ps
+
+Buffering such wires at the tree (``top_35``) changed the tree's balance and
+left setup 70 ps short after the last repair. The buffer is therefore put in
+on the routed database, ahead of the last repair, halfway along every clock
+wire whose ends stand more than 200 um apart. On ``top_36`` that was the one
+wire, and the repair then met setup with no pin over its limits::
+
+    long clock wires: 1 buffers
+    Round 5 kept: setup slack 2.189, total 0.000, hold slack 5.150, pins at or over limits 0
+
+Sign-off
+--------
+
+The whole sign-off run on ``top_36`` (``runs/signoff.rst``) failed where the
+flow's own timing met. The input budgets count from the register nearest the
+mean clock arrival; sign-off took ``u_pb_stage2.data_out[329]`` at 777.7 ps,
+and the flow's own reading of the same constraints a register at 742.6 ps,
+so the input paths into the partitions met by 8 ps in the flow and missed by
+up to 19.9 ps at sign-off::
+
+    fail setup/func/SS: -0.019887 ns (at least 0), mci_data[131] to u_ingress/mci_data[131]; 297 of 7838 endpoints miss
+    fail hold/func/FF: -0.008001 ns (at least 0), axi_rst_n to u_axi_bridge.u_core.reset_n$_DFF_P_/D; 2 of 7838 endpoints miss
+
+Loading TT in the last repair as well (``top_37``) did not move the flow's
+reference register. Three slews of up to 333 ps stayed at sign-off after a
+last repair held to 290 ps (``top_38``), and spreading the V6 cuts of the
+top's supply stacks, which break the deck's 45 nm spacing 41,841 times, moved
+the clock tree and left setup 45 ps short (``top_39``). Port skew passed at
+SS and TT and missed at FF by 11 ps on ``u_pb_stage2``. The IR drop with the
+run's own power was 2.16% on VDD and 2.74% on VSS while only the ingress had
+a whole run of its own on its current layout, and 9.35% and 10.39% once both
+partitions had. All of these stand in ``signoff/pending``.
+
 Not checked
 -----------
 
 Each change was judged on the routed layout only, and the tree builder's
 result moves by tens of picoseconds with any change upstream of it, so the
-effect of each change is not separated from that. The flow's final report
-lists one pin over its slew limit on ``top_31``; the sign-off command's whole
-run on ``top_32`` is recorded in ``runs/signoff.csv`` and its excerpts below
-once it has run.
+effect of each change is not separated from that. The whole sign-off run on
+``top_32`` was stopped after its timing, clock and electrical checks, once
+the long clock wire was found. Runs top_37 to top_39 were judged by the
+flow's timing and, for top_38, by the sign-off command's slack and
+electrical checks alone.

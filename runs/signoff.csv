@@ -45,7 +45,7 @@ mcr_top,excepted_endpoints,0
 mcr_top,exceptions,2
 mcr_top,hold_slack_ns,-0.008001
 mcr_top,period_ns,0.64
-mcr_top,power_mw,165.55
+mcr_top,power_mw,1177.53
 mcr_top,setup_slack_ns,-0.019887
 mcr_top,synth_cells,5267
 mcr_top,timed_endpoints,21108

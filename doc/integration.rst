@@ -62,6 +62,25 @@ between them as synchronous single-cycle paths, so the chip must keep the two
 clocks from one source with their edges aligned at the unit's pins, within the
 unit's skew target of 120 ps. In ``shift`` both clock pins run at 10 ns.
 
+The chip's clock tree must balance the unit's pins against the unit's own
+insertion delay. In the whole sign-off run on top_41 the mean arrival at the
+top's registers is:
+
+===========  =========  =========  =========
+Clock        SS         TT         FF
+===========  =========  =========  =========
+``clk``      731 ps     557 ps     456 ps
+``axi_clk``  686 ps     505 ps     396 ps
+===========  =========  =========  =========
+
+Of ``clk``'s latency at SS, about 251 ps lie inside each block and 214 ps
+inside the ingress (their timing views). The 5% derate on the part of both
+clock paths that a crossing does not share costs 51 ps on block 3's outputs
+into the bridge in top_41. A structure from the unit's centre can bring that
+to about 40 ps, since the partitions' own trees and some 200 ps of branch to
+the farthest pins stay unshared (``runs/top-clock-structure.rst``). The
+unit's tree has not been rebuilt to that target.
+
 Resets
 ======
 
@@ -132,9 +151,26 @@ Pitch P      dV (derived)     Share of 12.6 mV
 ===========  ===============  ======================
 
 SRAM power alone therefore allows a pitch up to about 88 um. Logic and clock
-power are not known until the workload's activity gives them, so the
-requirement is set at 60 um, which keeps the top within its 2.0% for a total
-power density up to 2.8 times the SRAM figure (about 8 W/mm2).
+power were not known until the workload's activity gave them, and the first
+plan took 60 um, which covers up to 2.8 times the SRAM figure (about
+8 W/mm2). The whole sign-off runs put the unit at 1.18 W, and the blocks at
+about 10 W/mm2, where the formula gives 15.5 mV at 60 um and 9.4 mV at
+50 um. The project's own IR check, which feeds each partition at the
+crossings of the top's M7 straps with its M6 pins, read on run top_41:
+
+===========  ==========  ==========
+Pitch P      VDD         VSS
+===========  ==========  ==========
+60 um        3.24%       2.49%
+48 um        2.01%       2.04%
+45 um        2.02%       1.95%
+40 um        1.82%       1.79%
+===========  ==========  ==========
+
+The requirement is therefore 40 um, the largest pitch tried at which both
+rails pass. There the worst node is no longer between bumps but in the
+channel between blocks 0 and 1, at the passing-bus flops of ``u_pb_stage1``,
+which draw from the top's own rails.
 
 Requirement on the chip
 -----------------------
@@ -146,11 +182,11 @@ Requirement on the chip
    * - Item
      - Requirement (derived)
    * - bump pitch, each rail
-     - 60 um square, VDD and VSS offset from each other by 30 um in both
-       directions, the first row and column of each rail no more than 30 um
-       inside the outline. That is about 48 bumps per rail on the unit.
+     - 40 um square, VDD and VSS offset from each other by 20 um in both
+       directions, VDD's first row and column 20 um from the outline's
+       south-west corner. That is 102 VDD and 108 VSS bumps on the unit.
    * - current per bump
-     - 17 mA from SRAM power alone, and about 47 mA at 2.8 times that density
+     - about 17 mA at the unit's 1.18 W
    * - M8 straps
      - 2.0 um wide, VDD and VSS alternating at a 6.0 um pair pitch, running
        east-west over the whole outline
@@ -160,8 +196,8 @@ Requirement on the chip
        straps of its rail over at least 10 by 10 um, the landing that the
        derivation takes as a pad of radius 5 um.
    * - unit supply current
-     - 0.43 A from SRAM power alone (272 mW), plus logic and clock power
-       from the workload
+     - 1.7 A on each rail at the workload's 1.18 W (0.43 A of it from SRAM
+       power)
 
 The unit's own sign-off feeds each rail at these bump positions on M9, not
 over all its straps, so the figure it reports holds only when the chip keeps
@@ -175,9 +211,10 @@ partition's current at one node on each of its M6 supply pins, at the
 partition's centre line, and two thirds to three quarters of those figures
 lie in the partition's own M6 pins between the nearest M7 strap and that node
 (``runs/top-ir-segments.rst``). The rest, 9 to 26 mV (1.3% to 3.7%), is the
-top's share from the M7 straps to the bumps. At the unit's 1.18 W the blocks
-draw about 10 W/mm2, above the 8 W/mm2 that the 60 um pitch covers, so the
-bump pitch and the M8 and M9 grid are open.
+top's share from the M7 straps to the bumps. With each partition's power
+spread over its crossings instead, the project's own check reads 1.82% on
+VDD and 1.79% on VSS at the 40 um pitch (``make top-ir-standin``,
+``runs/top-ir-standin.rst``).
 
 Scan
 ====

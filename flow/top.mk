@@ -104,5 +104,17 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PARTITION_LEFS="$(TOP_PARTITION_LEFS)" DEF=$< IMAGE=$@ \
 	$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1
 
+# IR drop with each partition's power spread over its strap crossings
+# The check reads the finished layout as it stands and never rebuilds it.
+TOP_IR_DIR ?= $(TOP_DIR)/ir_standin
+TOP_IR_POWER_REPORTS ?= $(foreach p,$(TOP_PARTITIONS),build/signoff/$(p)/report.json)
+
+.PHONY: top-ir-standin
+top-ir-standin: flow/top/ir_standin.tcl
+	mkdir -p $(TOP_IR_DIR)
+	INPUT_DB=$(TOP_DB_finish) SDC=$(TOP_SDC) POWER_REPORTS="$(TOP_IR_POWER_REPORTS)" \
+	SIGNOFF_CONFIG=signoff/mcr_top.toml LIMITS=signoff/mcr_top.limits.toml IR_DIR=$(TOP_IR_DIR) \
+	$(ROUTER_RUN) -log $(TOP_IR_DIR)/ir_standin.log flow/top/ir_standin.tcl
+
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -54,9 +54,9 @@ def bumps(start, pitch, limit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path")
-    parser.add_argument("--pitch", type=float, default=60.0)
+    parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--landing", type=float, default=10.0)
-    parser.add_argument("--first", type=float, default=30.0, help="VDD's first bump from the south-west corner")
+    parser.add_argument("--first", type=float, default=20.0, help="VDD's first bump from the south-west corner")
     args = parser.parse_args()
 
     rails, (width, height) = straps(args.def_path)

@@ -1,5 +1,3 @@
-# testbench runs of mcr_top in the simulator and in Verilator, one log a run
-
 SIMULATOR ?= poppy
 VERILATOR ?= verilator
 BENCH_DIR ?= build/tb
@@ -23,6 +21,7 @@ bench_verdict = fail=0; for log in $(1); do \
 	  grep -h '^seconds\|^FIGURE' $$log | sed 's/^/  /'; \
 	done; exit $$fail
 
+# testbench runs, one log a run in each simulator
 .PHONY: bench bench-sim bench-verilator
 
 bench: bench-sim bench-verilator

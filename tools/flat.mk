@@ -11,8 +11,8 @@ flat-timing:
 	$(PYTHON) scripts/flat_summary.py --pending signoff/pending --out $(FLAT_DIR)/summary.txt \
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session))
 
-# Every session runs again, and the routed files are no prerequisites:
-# their own rules would rebuild a level whose stages are newer.
+# Every session runs again. The routed files are no prerequisites, since
+# their rules would rebuild a level whose stages are newer.
 $(FLAT_DIR)/%/figures.txt: flat-session
 	rm -rf $(@D)
 	mkdir -p $(@D)

@@ -1,5 +1,5 @@
-# Settings and commands of the router's own for the partition stages from the
-# clock tree on, sourced by flow/corners.tcl once the design is read.
+# router settings for the partitions from the clock tree on, sourced by
+# flow/corners.tcl once the design is read
 
 # estimates follow the extraction rules
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -1,5 +1,4 @@
-# Settings of the router's own, sourced by the top's stage scripts once the
-# design is read.
+# router settings for the top's stages, sourced once the design is read
 
 # The repair buffers nets into and over the hardened partitions against
 # crosstalk, which no limit of this design asks for. At the top it put about

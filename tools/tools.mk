@@ -10,12 +10,13 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # layout: one stage script a run, in batch
 ROUTER_RUN = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
 
-# clock tree: the builder spends skew on data paths unless it is bounded,
-# and port registers must stay near the mean arrival
+# clock tree
+# The builder spends skew on data paths unless it is bounded, and port
+# registers must stay near the mean arrival.
 CTS_ARGS = -max_skew 20
 
-# the router's own settings for the top's stages
+# router settings for the top's stages
 ROUTER_HOOK = tools/router_hook.tcl
 
-# the router's own settings for the partitions' stages from the clock tree on
+# router settings for the partitions from the clock tree on
 PARTITION_HOOK = tools/partition_hook.tcl

@@ -34,8 +34,8 @@ ci:
 	$(call run_steps,$(CI_STEPS))
 
 # Sign-off: every level from the sources to GDS, the command's whole run at
-# each, one at a time, and every own check. Run from a clean checkout. The
-# top's own IR check reads the partitions' whole runs, so it runs only here.
+# each, one at a time, and the project's checks. Run from a clean checkout.
+# The top's IR check reads the partitions' whole runs, so it runs only here.
 SIGNOFF_JOBS = 6
 SIGNOFF_STEPS = test-model signoff-lock $(LAYOUT_STEPS) $(foreach l,$(PARTITIONS) mcr_top,whole-$(l)) \
   top-ir-standin $(OWN_CHECKS) $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)

@@ -4,7 +4,7 @@ Port budgets
 Every port of the unit and of its partitions is timed against ``clk``
 (640 ps), except the AXI4-Lite ports and ``axi_rst_n``, which are timed
 against ``axi_clk`` (1,280 ps). A budget is the delay outside the level,
-counted from the mean clock arrival at the level's own registers, so the
+counted from the mean clock arrival at the level's registers, so the
 insertion delay of each level's tree cancels. Inputs are driven by
 ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF at every level.
 
@@ -182,7 +182,7 @@ Passing-bus feedthrough
 
 ``pbf_in`` drives ``pbf_out`` through each partition with no register, so
 only the sum of its input and output delay matters. The sum leaves the
-partition 621 ps less both delays for its own wire. The binding segment is
+partition 621 ps less both delays for its wire. The binding segment is
 the first one, from ``pb_in`` through the ingress and block 0 to
 ``u_pb_stage1``. After the 320 ps input budget, the port buffer, the
 channel and the stub into the stage register, its setup and the
@@ -198,7 +198,7 @@ for a block. Each partition gets its estimate and part of the remaining
    * - Segment
      - Ingress (ps)
      - Block (ps)
-     - Top's own part (ps)
+     - Top's part (ps)
      - Margin (ps)
    * - ``pb_in`` to ``u_pb_stage1``
      - 61

@@ -25,8 +25,8 @@ flat again and fails where a figure here differs from the layout by more than
 Source of the figures
 =====================
 
-The run of each level is its row in ``runs/runs.csv``: for a partition the
-last run that reached the finish stage, and for the top the row whose cell
+The run of each level is its row in ``runs/runs.csv``. For a partition that is
+the last run that reached the finish stage, and for the top the row whose cell
 count and worst slack match the routed layout. A top layout that has no row
 yet reads "not recorded". The commit is the checkout that the tables were
 written from.
@@ -172,7 +172,7 @@ functional constraints apply, with 5% OCV, 19 ps setup and 8 ps hold
 uncertainty, and the partitions' wider derate on their SRAM macros. Port
 budgets count from the mean clock arrival over every register of the flat
 design, partitions included, so a segment from or to a port can read
-differently here than in the top's own timing against the partitions' timing
+differently here than in the top's timing against the partitions' timing
 views. Each level has one parasitics file, extracted with the kit's single set
 of rules, which serves both corners.
 

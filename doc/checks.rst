@@ -96,9 +96,9 @@ Checks
 
 The targets are in ``scripts/checks.mk``, and work folders and logs go to
 ``build/checks/``. The equivalence targets name the checker, so they are in
-``tools/equivalence.mk``, and work in ``build/eq/``.
-The clock spread's flat sessions run in the router, so that target is in
-``tools/spread.mk``. It and the SLVT share work in ``build/checks_spread/``.
+``tools/equivalence.mk``, and work in ``build/eq/``. The clock spread's flat
+sessions run in the router, so that target is in ``tools/spread.mk``. It and
+the SLVT share work in ``build/checks_spread/``.
 
 Scan flush
 ==========
@@ -123,11 +123,12 @@ Liberty, and tap cells as empty modules.
 The generated testbench holds ``scan_en`` at 1 and the other inputs at 0, and
 runs every clock port at the 10 ns shift period with rising edges together.
 Chain k gets 16 alternating bits, starting with 1, followed by zeros with a
-single 1 at bit 24 + 3k. The pattern holds 32 bits and 3 more for each chain
-of the level (38 bits in the ingress, 92 in the top). Bit i appears at ``scan_out`` after clock edge
-L + i of a chain of L flops, and every bit of the pattern is compared. A chain
-one flop longer or shorter moves the single 1, two crossed chains show each
-other's, and the flops start at X, so nothing earlier can match.
+single 1 at bit 24 + 3k. The pattern holds 32 bits and 3 more for each chain of
+the level (38 bits in the ingress, 92 in the top). Bit i appears at
+``scan_out`` after clock edge L + i of a chain of L flops, and every bit of the
+pattern is compared. A chain one flop longer or shorter moves the single 1, two
+crossed chains show each other's, and the flops start at X, so nothing earlier
+can match.
 
 Four-state reset check
 ======================
@@ -241,13 +242,12 @@ on each as follows.
      - SE tied low
      - chain 0: 9 of 92 bits wrong, first at cycle 2093 (1 for 0)
 
-The four-state check fails on the current RTL. The bench's own verdict is
-clean (ID read at ``clk`` cycle 39 from the start, the cell's four beats on
-``eg2`` by cycle 123, no unknown control output), but the simulator exits 1 because an
-assertion of each block fails at the first clock edge::
-
-    ERROR: rtl/mcr_block.sv:219: [ProcAssertFail] concurrent assertion failed
-           Time: 1000  Scope: mcr_xcheck_tb.dut.u_block0
+The four-state check fails on the current RTL. The bench's verdict is clean
+(ID read at ``clk`` cycle 39 from the start, the cell's four beats on ``eg2``
+by cycle 123, no unknown control output), but the simulator exits 1 because
+the assertion at line 219 of ``rtl/mcr_block.sv`` fails at the first clock
+edge (time 1000) in ``mcr_xcheck_tb.dut.u_block0``, and likewise in each
+block. The simulator's message is quoted in ``tools/README.rst``.
 
 The three credit assertions of ``mcr_block`` are disabled on
 ``!rst_n || reset``, which is X until the top's reset pipeline has sampled
@@ -393,10 +393,10 @@ current partition views.
 The ingress fails on four items that ``signoff/pending`` does not yet list
 under these keys. The router's violation in both reports is the V5 cut
 spacing marker on the feedthrough net ``pbf_out[155]`` that sign-off lists
-under its own key. Every setup and hold path of the ingress's final reports
+under a separate key. Every setup and hold path of the ingress's final reports
 is a feedthrough from ``pbf_in`` to ``pbf_out``. The final report times it
 against both port budgets, while the ECO stage keeps it out of repair
-because sign-off's window there is wider. The ECO stage's own report, without
+because sign-off's window there is wider. The ECO stage's report, without
 the feedthrough, ends at 8.4 ps of setup slack. The top's rebuild misses
 setup by 4.1 ps at the bridge's ``u_core.answer_rdata[28]`` register. On
 the earlier routed top of run ``top_14`` the check passed (setup 5.1 ps,
@@ -490,7 +490,7 @@ clock, a reset or a path between ``clk`` and ``axi_clk`` is not looked for.
 Those paths start and end in the AXI bridge, and their timing is left to
 sign-off. In the partitions the guard is on, as a best-effort check. The
 test-mode logic (scan inputs, the clock gates' SE pins) is not compared.
-Each partition is proved in its own run, so at the top it is trusted at its
+Each partition is proved in a separate run, so at the top it is trusted at its
 pins, and the SRAM macros everywhere. The check reads the netlist as the
 flow left it and does not run the flow.
 
@@ -617,13 +617,13 @@ SLVT share
 The specification allows SLVT on at most 28% of the unit's cells.
 ``scripts/slvt_share.py`` counts the components of each level's routed layout
 (``build/LEVEL/final.def``), and takes each partition as many times as the
-top's layout places it (the block four times). A component counts as a cell when its LEF class is
-``CORE``, tie cells included, which are the standard cells with a function.
-Fill and decap (``CORE SPACER``) and taps (``CORE WELLTAP``) are physical
-only and are left out, as are the SRAM macros and the partitions. The taps
-are all LVT, so counting them would lower the share. A cell is SLVT when its
-name ends in ``_ASAP7_75t_SL``. The limit binds the share of the whole unit,
-and a level above 28% on its own is noted in the report.
+top's layout places it (the block four times). A component counts as a cell
+when its LEF class is ``CORE``, tie cells included, which are the standard
+cells with a function. Fill and decap (``CORE SPACER``) and taps (``CORE
+WELLTAP``) are physical only and are left out, as are the SRAM macros and the
+partitions. The taps are all LVT, so counting them would lower the share. A
+cell is SLVT when its name ends in ``_ASAP7_75t_SL``. The limit binds the share
+of the whole unit, and a level above 28% on its own is noted in the report.
 
 The check fails on a share over 28%, a missing DEF or LEF, a component count
 that differs from the ``COMPONENTS`` header, a master that no LEF names, a

@@ -29,7 +29,7 @@ Edges and pin groups
      - facing the unicast switch core, at the same heights as ``pb_in``
    * - south
      - ``eg0_*`` to ``eg3_*``, each with its ``egN_link_ready``
-     - in the link adapters' order, west to east, each group under its own
+     - in the link adapters' order, west to east, each group under its
        block (x = 74 to 213, 225 to 364, 376 to 515 and 527 to 666 um)
    * - north
      - AXI4-Lite, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
@@ -48,9 +48,8 @@ Link adapters
 Unit link 32N + l is link l of egress port N. An adapter raises
 ``egN_link_ready[l]`` only while it can take at least three more whole cells,
 because up to three cells start on the link from the cycle in which the ready
-is low. It
-discards a copy whose beat 3 has both start and end of cell set (the bad-cell
-mark), and a copy cut off without its beat 3 by ``rst_n``.
+is low. It discards a copy whose beat 3 has both start and end of cell set (the
+bad-cell mark), and a copy cut off without its beat 3 by ``rst_n``.
 
 Clocks
 ======
@@ -78,7 +77,8 @@ inside the ingress (their timing views). The 5% derate on the part of both
 clock paths that a crossing does not share costs 51 ps on block 3's outputs
 into the bridge in top_41. A structure from the unit's centre can bring that
 to about 40 ps, since the partitions' own trees and some 200 ps of branch to
-the farthest pins stay unshared (``runs/top-clock-structure.rst``). The
+the farthest pins stay unshared (run record Top clock through the
+hierarchy). The
 unit's tree has not been rebuilt to that target.
 
 Resets
@@ -109,7 +109,7 @@ These are the two pipeline flops that the bus owner's specification fixes for
 this unit, ``u_pb_stage1`` in the channel between blocks 0 and 1 and
 ``u_pb_stage2`` in the channel between blocks 2 and 3. Both are instances in
 the unit's top, and they have no reset. The unit takes 320 ps of each cycle at
-both ports, so the chip has 320 ps on each side, less its own setup,
+both ports, so the chip has 320 ps on each side, less its setup,
 clock-to-output and uncertainty.
 
 Power
@@ -136,8 +136,7 @@ direction. This is an assumption, and the drops scale with it.
 A rail fed at bumps on a square pitch P, each landing on an M9 pad of radius a
 (5 um), has its largest drop midway between bumps. A drop inside the
 partitions, which take their supply from M7 straps on their M6 pins, is part
-of their own 0.5% and not of this figure. For a uniform load that drop
-is
+of their own 0.5% and not of this figure. For a uniform load that drop is
 
     dV = j Rs P^2 / (2 pi) x (ln(P / (a sqrt(pi))) - 1/2)
 
@@ -199,22 +198,23 @@ Requirement on the chip
      - 1.7 A on each rail at the workload's 1.18 W (0.43 A of it from SRAM
        power)
 
-The unit's own sign-off feeds each rail at these bump positions on M9, not
+The unit's sign-off feeds each rail at these bump positions on M9, not
 over all its straps, so the figure it reports holds only when the chip keeps
 them.
 
-With the top's own cells alone, the top drops 1.63% on VDD and 1.80% on VSS
-on this grid (run top_31). The whole sign-off run on run top_36 adds each
-partition's power from its own whole run, 1.18 W for the unit, and reads
+With the top's cells alone, the top dropped 1.63% on VDD and 1.80% on VSS
+on the 60 um pitch (run top_31). The whole sign-off run on run top_36 adds each
+partition's power from its whole run, 1.18 W for the unit, and reads
 9.35% and 10.39% at the blocks' supply pins. That check draws each
 partition's current at one node on each of its M6 supply pins, at the
 partition's centre line, and two thirds to three quarters of those figures
-lie in the partition's own M6 pins between the nearest M7 strap and that node
-(``runs/top-ir-segments.rst``). The rest, 9 to 26 mV (1.3% to 3.7%), is the
-top's share from the M7 straps to the bumps. With each partition's power
-spread over its crossings instead, the project's own check reads 1.82% on
-VDD and 1.79% on VSS at the 40 um pitch (``make top-ir-standin``,
-``runs/top-ir-standin.rst``).
+lie in the partition's M6 pins between the nearest M7 strap and that node
+(run record Top IR drop by segment). The rest, 9 to 26 mV (1.3% to 3.7%), was
+the top's share from the M7 straps to the bumps on the 60 um pitch. With each
+partition's power spread over its crossings instead, the project's IR check
+reads 1.82% on VDD and 1.79% on VSS at the 40 um pitch (``make
+top-ir-standin``, run record Top IR drop with the partitions fed at their
+crossings).
 
 Scan
 ====
@@ -237,7 +237,7 @@ time its source was written and its SHA-256. It is written by
 ``scripts/handoff_manifest.py``, which fails when a copy is missing, differs
 from its source or names another level, and when the folder holds a file that
 the manifest does not list. ``make handoff LEVEL=L`` builds the views of
-partition ``L`` alone, in its own build folder.
+partition ``L`` alone, in a separate build folder.
 
 The last column names the make target of the layout or timing run that each
 view comes from.
@@ -298,11 +298,11 @@ view comes from.
      - none
    * - final timing reports of each level
      - ``make finish LEVEL=L``, ``make top-finish``
-     - ``build/L/final_timing.rpt`` and ``final_hold.*.rpt``;
+     - ``build/L/final_timing.rpt`` and ``final_hold.*.rpt``, and
        ``build/mcr_top/final_setup.rpt``, ``final_hold_*.rpt`` and
        ``final_skew.rpt``
-     - the finishing session's own extraction, setup at SS and hold at SS and
-       FF. Sign-off times the same layouts again with its own extraction.
+     - the finishing session's extraction, setup at SS and hold at SS and
+       FF. Sign-off times the same layouts again with a separate extraction.
      - ``mcr_ingress-finish``, ``mcr_block-finish``, ``top-finish``
    * - flat timing summary
      - ``make flat-timing``

@@ -275,7 +275,7 @@ parameters.
    * - ``db_enable``, ``db_subset``
      - 1, 8
      - in
-     - ``u_db_station``, this block's own bits
+     - ``u_db_station``, this block's bits
      - north, as above
    * - ``cr_return``
      - 1
@@ -319,14 +319,13 @@ are both 1. ``mci_ready`` is a register in the ingress. A beat that has not
 been accepted may be withdrawn or changed. With credits available, the
 ingress accepts one beat in every cycle without end.
 
-Each cell reserves a staging slot at its beat 0 and holds it until it has
-been dropped or its beat 3 has been read out for issue. ``mci_ready`` is
-high when fewer than 16 slots were taken in the cycle before, counting the
-cell being received and the cell being read out. A slot counts as taken from
-the second cycle after its beat 0 is accepted, so the four beats not yet
-counted open at most one more slot, and a beat is never lost for lack of
-room. ``mci_ready`` can
-fall between two beats of a cell. While the ingress is held up by credits,
+Each cell reserves a staging slot at its beat 0 and holds it until it has been
+dropped or its beat 3 has been read out for issue. ``mci_ready`` is high when
+fewer than 16 slots were taken in the cycle before, counting the cell being
+received and the cell being read out. A slot counts as taken from the second
+cycle after its beat 0 is accepted, so the four beats not yet counted open at
+most one more slot, and a beat is never lost for lack of room. ``mci_ready``
+can fall between two beats of a cell. While the ingress is held up by credits,
 staging fills to 15 or 16 whole cells before ``mci_ready`` stays low.
 
 Sideband
@@ -759,32 +758,40 @@ round-robin pointers are reset. The group table, the shadow register and the
 subset tables keep their contents.
 
 The bridge keeps running. Top registers answer normally. An access to a
-partition answers as follows:
+partition answers as follows.
 
-* sent at ``axi_clk`` edge H+1 (see AXI4-Lite bridge) while the target is in
-  reset: SLVERR, no request sent. The bridge registers
-  ``cfg_active`` once more on ``clk``, so a request sent at an edge at or
-  after R+4 reaches a block and one sent at or after R+5 reaches the
-  ingress. On entry, a request sent at or after edge 4 (block) or 5 (ingress)
-  is refused in the same way;
-* outstanding when the target's ``cfg_active`` falls: SLVERR, unless its
-  acknowledge arrived first. A write answered SLVERR this way may or may not
-  have taken effect, and a table write that took effect survives the reset;
-* taken after the target's STATUS bit reads 1: served normally.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Access
+     - Answer
+   * - sent at ``axi_clk`` edge H+1 (see AXI4-Lite bridge) while the target is
+       in reset
+     - SLVERR, and no request is sent. The bridge registers ``cfg_active``
+       once more on ``clk``, so a request sent at an edge at or after R+4
+       reaches a block and one sent at or after R+5 reaches the ingress. On
+       entry, a request sent at or after edge 4 (block) or 5 (ingress) is
+       refused in the same way.
+   * - outstanding when the target's ``cfg_active`` falls
+     - SLVERR, unless its acknowledge arrived first. A write answered SLVERR
+       this way may or may not have taken effect, and a table write that took
+       effect survives the reset.
+   * - taken after the target's STATUS bit reads 1
+     - Served normally.
 
 ``axi_rst_n`` alone
 -------------------
 
 ``axi_rst_n`` resets both halves of the bridge, its ``clk`` half through one
 ``clk`` register. While ``axi_rst_n`` is low, every AXI ready and valid output
-is low, through a gate on ``axi_rst_n`` itself. AW, W and AR can be taken
-at the first ``axi_clk`` edge that samples ``axi_rst_n`` high. A core-side request in
-flight when ``axi_rst_n`` falls completes in its partition, which still
-acknowledges it, and the bridge drops the response. The write takes effect.
-The bridge holds the next request until that acknowledge has arrived, so
-the old answer is never matched to a later access. SCRATCH returns to 0 and
-the phase toggle restarts. Traffic, tables and partition registers are not
-affected.
+is low, through a gate on ``axi_rst_n`` itself. AW, W and AR can be taken at
+the first ``axi_clk`` edge that samples ``axi_rst_n`` high. A core-side request
+in flight when ``axi_rst_n`` falls completes in its partition, which still
+acknowledges it, and the bridge drops the response. The write takes effect. The
+bridge holds the next request until that acknowledge has arrived, so the old
+answer is never matched to a later access. SCRATCH returns to 0 and the phase
+toggle restarts. Traffic, tables and partition registers are not affected.
 
 Both resets
 -----------
@@ -820,7 +827,7 @@ Latency bounds
 
 The bounds hold without contention. The testbench checks the port-to-port
 bound and the credit round trip at the ports, and assertions in the RTL check
-the two fixed register counts. The as-built column gives the RTL's own figure
+the two fixed register counts. The as-built column gives the RTL's figure
 under the same conditions.
 
 .. list-table::

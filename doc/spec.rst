@@ -7,7 +7,7 @@ The chip has 256 fabric links at 100 Gb/s payload and two of these units, each
 serving 128 links. A unit takes 256-byte cells from the fabric receive block,
 looks up each cell's multicast group, and issues the cell once on a
 distribution bus to four block partitions. Each block writes its copy into a
-cell buffer and replicates it to up to 32 of its own links. The unit also
+cell buffer and replicates it to up to 32 of its links. The unit also
 carries the chip's 576-bit unicast passing bus from its west edge to its east
 edge. It is built in ASAP7 at 1.5625 GHz as one top with five hardened
 partition instances.
@@ -62,9 +62,9 @@ taken it, so ``axi_clk`` never has to see a one-cycle ``clk`` pulse.
 The unit has two modes. In ``func`` both clocks run at their periods above. In
 ``shift`` both clock ports run at 10 ns (100 MHz) and ``scan_en`` is 1. Every
 flop is a scan flop and every clock gate is an ``ICGx1_ASAP7_75t_L`` with its
-SE pin on ``scan_en``. Each level has its own chains (two in the top, one for
-each clock, two in the ingress and four in each block, twenty in all),
-stitched by location after the first global placement. Each chain ends on a
+SE pin on ``scan_en``. Scan chains stay within their level (two in the top, one
+for each clock, two in the ingress and four in each block, twenty in all) and
+are stitched by location after the first global placement. Each chain ends on a
 register beside its scan-out pin, and no chain mixes ``clk`` and ``axi_clk``
 registers.
 
@@ -72,7 +72,7 @@ Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the AXI bridge. Both are
-active low and synchronous to their own clock. ``rst_n`` never resets the
+active low and synchronous to their clock. ``rst_n`` never resets the
 bridge, and ``axi_rst_n`` resets both halves of the bridge and nothing else.
 Only control state is reset. The group table, the subset tables, the cell
 buffers, the staging buffer and the data path registers hold no reset value.
@@ -129,7 +129,7 @@ Block
 
 Each enabled block takes a handle from its free list on beat 0 (the lowest
 free handle first) and writes the four beats into its cell buffer at that
-handle. The subset index reads the block's own subset table, whose entry is a
+handle. The subset index reads the block's subset table, whose entry is a
 32-bit link mask protected by SEC-DED. When beat 3 has been written, the
 handle is pushed into every masked per-link descriptor queue in the same cycle
 and the cell's reference count is set to the number of copies queued. A copy
@@ -178,11 +178,11 @@ cell buffer         fakeregfile_128x64     18 per block     two banks of nine, 2
 subset table        fakeram_256x64         1 per block      256 entries of link mask and SEC-DED
 ==================  =====================  ===============  ==========================================
 
-Every macro stands behind a wrapper module with its own behavioural model,
-because the kit's register-file model does not have the macro's ports. The
-single-port tables serve lookups first, and a configuration access takes the
-next free cycle. In the ingress an access waits at most three cycles behind
-lookups, and in a block at most one. The cell buffer is addressed
+Every macro stands behind a wrapper module and is simulated with a behavioural
+model of the project, because the kit's register-file model does not have the
+macro's ports. The single-port tables serve lookups first, and a configuration
+access takes the next free cycle. In the ingress an access waits at most three
+cycles behind lookups, and in a block at most one. The cell buffer is addressed
 as ``{handle, beat}``, with bank ``handle[5]`` and macro address
 ``{handle[4:0], beat}``, and macro k of a bank holds bus word k.
 
@@ -361,12 +361,13 @@ block 3 to ``u_cr_station``           430 um   521 ps     270 ps    250 ps
 ====================================  =======  =========  ========  ========
 
 The first passing-bus segment also carries the top's input port buffer, whose
-input is driven by ``BUFx2_ASAP7_75t_L``, and its estimate includes about
-25 ps for that buffer and its slow input edge. It has the least margin. A port register may sit up to
-32 ps (5%) from the mean clock arrival, so ``u_pb_stage1`` is clocked no
-earlier than the mean. The lengths follow from the floorplan below. The
-flat slack of every segment at SS and FF, taken from the routed layout, is
-given in the bus plan document, and replaces these estimates.
+input is driven by ``BUFx2_ASAP7_75t_L``, and its estimate includes about 25 ps
+for that buffer and its slow input edge. It has the least margin. A port
+register may sit up to 32 ps (5%) from the mean clock arrival, so
+``u_pb_stage1`` is clocked no earlier than the mean. The lengths follow from
+the floorplan below. The flat slack of every segment at SS and FF, taken from
+the routed layout, is given in the bus plan document, and replaces these
+estimates.
 
 Floorplan
 =========
@@ -456,7 +457,7 @@ four credit returns, the configuration request (five request strobes, write,
 error, 32 data bits and active, 175 nets). M4 has a horizontal track every
 48 nm and M6 every 64 nm, 36.5 tracks per um of height together. At 45 um
 the spine has 1,640 tracks, of which the nets take 51%. The rest is left for
-the supply straps, pin access to the repeaters and the stations' own wiring.
+the supply straps, pin access to the repeaters and the stations' local wiring.
 The spine is grown if the top's global route overflows in it.
 
 Channels and macros
@@ -478,9 +479,9 @@ Clocking
 ========
 
 Every partition's tree is balanced to its clock pin. The top's tree reaches
-each partition pin early by that partition's own insertion delay, so clock
+each partition pin early by that partition's insertion delay, so clock
 arrivals at port and station registers stay within 120 ps through all
-levels. Flops and clock buffers are LVT. ``axi_clk`` has its own tree in the
+levels. Flops and clock buffers are LVT. ``axi_clk`` has a separate tree in the
 top, confined to the bridge, and its rising edge is balanced with ``clk`` at
 the bridge's registers.
 
@@ -488,7 +489,7 @@ Power
 =====
 
 M8 and M9 carry the unit's grid. M7 straps over the partitions land on their
-M6 supply pins, and each partition has its own M1, M2, M5 and M6 grid. The
+M6 supply pins, and each partition has a grid on M1, M2, M5 and M6. The
 static IR-drop limit of 2.5% per rail is divided as 0.5% (3.15 mV) inside
 each partition and 2.0% (12.6 mV) in the top, since the drops of the levels
 add and the top's long M8 and M9 runs to the bumps carry most of it. SRAM
@@ -534,7 +535,7 @@ cycles it keeps the order alone: GT_DRAIN is 1 while a noted cell waits,
 without the 16 cycles that follow, and CREDITS_OWED reads 0 because a credit
 returns at once. Its directed cases run under pytest, and its deliberately
 wrong cases must fail. The unit testbench is written from this specification
-and the interface specification and checks every egress beat against its own
+and the interface specification and checks every egress beat against a
 scoreboard. Its sustained workload sends every cell to all four blocks with
 one link each and every link ready, and prints ``FIGURE ingress_beats_pct``
 and ``FIGURE egress_beats_pct``. Both must be 100.

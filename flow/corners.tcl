@@ -39,7 +39,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the router's own settings and steps
+# router settings and steps
 source $::env(PARTITION_HOOK)
 
 proc save_stage {} {

@@ -9,8 +9,8 @@ foreach obstruction [$block getObstructions] {
 }
 
 # fill
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires above them.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

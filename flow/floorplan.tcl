@@ -71,7 +71,7 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# A pair faces its pins across one channel: the west macro is mirrored so that
+# A pair faces its pins across one channel. The west macro is mirrored so that
 # its pins, on the left edge of the cell, point east.
 proc put_pair {west east x y} {
   set width [lindex [macro_size [[$west getMaster] getName]] 0]

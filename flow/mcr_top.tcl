@@ -25,7 +25,7 @@ set pin_sides {
   top {s_axi_* clk axi_clk rst_n axi_rst_n scan_*}
 }
 set horizontal_pin_layers {M4 M6}
-# The north pins stay off M7, whose supply straps they would cross: with the
+# The north pins stay off M7, whose supply straps they would cross. With the
 # M8 and M9 grid of the integration notes, scan_out[3] on M7 shorted to one.
 set vertical_pin_layers {M5}
 

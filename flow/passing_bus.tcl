@@ -1,9 +1,10 @@
-# Passing bus feedthrough pins, shared by every partition so that pbf_out of one
-# lines up with pbf_in of the next. Heights count from the die's south edge,
-# and the top places every partition on one south line. Even bits are on M4 and
-# odd bits on M6, each layer at 0.192 um, which is four M4 tracks and three M6
-# tracks. The bus spans 70.0 to 125.3 um, where the block keeps its west and
-# east edges free of macros.
+# passing bus feedthrough pins
+# Every partition takes the same heights, so that pbf_out of one lines up with
+# pbf_in of the next. Heights count from the die's south edge, and the top
+# places every partition on one south line. Even bits are on M4 and odd bits on
+# M6, each layer at 0.192 um (four M4 tracks and three M6 tracks). The bus spans
+# 70.0 to 125.3 um, where the block keeps its west and east edges free of
+# macros.
 set passing_bus_width 576
 set passing_bus_pitch 0.192
 set passing_bus_base {M4 70.044 M6 70.160}

@@ -24,7 +24,7 @@ TOP_DB_detail_route = $(TOP_DIR)/11_detail_route.odb
 TOP_DB_eco = $(TOP_DIR)/12_eco.odb
 TOP_DB_finish = $(TOP_DIR)/13_finish.odb
 
-# scripts of each stage; taps and the scan swap are shared with the partitions
+# stage scripts, with taps and scan swap shared with the partitions
 TOP_SCRIPT_floorplan = flow/top/floorplan.tcl
 TOP_SCRIPT_taps = flow/taps.tcl
 TOP_SCRIPT_power = flow/top/power.tcl
@@ -80,8 +80,8 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PARTITION_LEFS="$(TOP_PARTITION_LEFS)" DEF=$< IMAGE=$@ \
 	$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# clock tree, routing and the final layout; the partitions' timing views are
-# picked up as soon as they are written
+# clock tree, routing and the final layout
+# The partitions' timing views are taken up as soon as they are written.
 $(TOP_DB_cts): $(TOP_DB_global_route) flow/top/cts.tcl $(TOP_COMMON) $(TOP_PARTITION_LIBS)
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$@ $(ROUTER_RUN) -log $(TOP_DIR)/10_cts.log flow/top/cts.tcl
 
@@ -95,7 +95,7 @@ $(TOP_DB_eco): $(TOP_DB_detail_route) flow/top/eco.tcl $(TOP_COMMON)
 $(TOP_DB_finish) $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DB_eco) flow/top/finish.tcl $(TOP_COMMON)
 	$(TOP_ENV) INPUT_DB=$< OUTPUT_DB=$(TOP_DB_finish) $(ROUTER_RUN) -log $(TOP_DIR)/13_finish.log flow/top/finish.tcl
 
-# stream: the kit's cells and each partition's own GDS in place of its abstract
+# GDS, with each partition's layout in place of its abstract
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/gds.py $(TOP_PARTITION_GDS)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ PARTITION_LEFS="$(TOP_PARTITION_LEFS)" \
 	PARTITION_GDS="$(TOP_PARTITION_GDS)" $(PYTHON_EXE) flow/top/gds.py > $(TOP_DIR)/gds.log 2>&1 || (tail $(TOP_DIR)/gds.log; exit 1)

@@ -370,7 +370,7 @@ class Unit:
         return True
 
     def send_cell(self, group, tag=None, beats=None):
-        """Offer a well-framed cell; returns the number of beats accepted."""
+        """Offer a well-framed cell and return the number of beats accepted."""
         if tag is None:
             tag = f"cell{self.cell_count + 1}"
         if beats is None:

@@ -12,10 +12,10 @@ below are at SS after detailed placement, with ideal clocks.
 First block run
 ---------------
 
-Run block_1 failed setup on the feedthrough: the 40 worst endpoints were all
-``pbf_out`` bits. Each bit had five stages: the port buffer
-at ``pbf_in``, an inverter pair added by repair, the buffer from synthesis and
-the port buffer at ``pbf_out``.
+Run block_1 failed setup on the feedthrough, where the 40 worst endpoints were
+all ``pbf_out`` bits. Each bit had five stages: the port buffer at ``pbf_in``,
+an inverter pair added by repair, the buffer from synthesis and the port buffer
+at ``pbf_out``.
 
 ::
 

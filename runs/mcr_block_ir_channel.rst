@@ -3,7 +3,8 @@ Block IR drop at the channel ends and over the register files
 
 The whole sign-off run on block_11 read 1.96% (13.7 mV) on VDD and 1.65% on
 VSS against the partition's 0.5%, at the clock leaf buffers in the channel
-between the lower register files (record mcr_block_ir_grid). The causes were
+between the lower register files (run record Block IR drop and the M5 strap
+pitch). The causes were
 read from that run's ``ir/VDD.current.csv`` and the layer resistances in its
 ``ir/VDD.tcl``.
 
@@ -18,14 +19,13 @@ to M5 stack a rail, here at x = 67.452 um, 4.5 um from the two buffers at the
 rail's far end. The other straps fall in a halo, where there are no rails, or
 over the macros. The path splits roughly as follows:
 
-=====================================  ===================================  ========
-Segment                                Resistance                           Drop
-=====================================  ===================================  ========
-M1 and M2 rail, 18 nm, 4.5 um          about 28 ohm/um together             10 mV
-stack, VIA23 3 cuts, VIA34 and VIA45   about 20 ohm (17.2, 17.2, 11.8      2.5 mV
-2 cuts each                            ohm a cut)
-M5 strap 0.12 um and V5 2 cuts         0.463 ohm/sq, 11.8 ohm a cut         the rest
-=====================================  ===================================  ========
+================================================  =========================================  ========
+Segment                                           Resistance                                 Drop
+================================================  =========================================  ========
+M1 and M2 rail, 18 nm, 4.5 um                     about 28 ohm/um together                   10 mV
+stack, VIA23 3 cuts, VIA34 and VIA45 2 cuts each  about 20 ohm (17.2, 17.2, 11.8 ohm a cut)  2.5 mV
+M5 strap 0.12 um and V5 2 cuts                    0.463 ohm/sq, 11.8 ohm a cut               the rest
+================================================  =========================================  ========
 
 The register files hide a second cause. Each ``fakeregfile_128x64`` draws
 11.6 mW in the workload (16.6 mA), not the 3 mW of the estimate. A file
@@ -58,8 +58,8 @@ block_17   block_16 with a 1.0 um reach               not run           -3.4 / -
                                                                         global route                  shorts
 =========  =========================================  ================  ===================  =======  ======
 
-Block_13 used a width that the kit's M5 width table does not allow
-(PDN-0114) and its detailed routing did not close. Block_17 ended with 19
+Block_13 used a width that the kit's M5 width table does not allow, and its
+detailed routing did not close. Block_17 ended with 19
 shorts after the ECO stage, and extraction stopped on them. The picture shows
 block_16's channel at 50 to 75 um in x and 40 to 60 um in y, with its
 channel-end pair beside the west register file and the macro pairs over

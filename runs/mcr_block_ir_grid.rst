@@ -46,6 +46,6 @@ final DEF, netlist and LEF, byte for byte, so its whole sign-off run stands.
 Not checked
 -----------
 
-Block_12 was not timed or checked beyond its own flow's reports and the IR
+Block_12 was not timed or checked beyond its flow's reports and the IR
 check, and no grid was tried on the ingress, whose drop (1.68% and 1.65%) is
 of the same size.

@@ -10,14 +10,13 @@ mirrored pairs face each other across an 8.64 um pin channel.
 
 Run block_7 went through the clock tree and global routing without overflow
 (5.1% of the die above what detailed routing can fill), but detailed routing
-stopped with 3,451 violations, 3,089 of them on M4 and every one at a pin
-column of a register file:
+stopped after six rounds with 3,451 violations, 3,089 of them on M4 and every
+one at a pin column of a register file:
 
 ::
 
     Short  (19.2080, 18.3840) - (19.2250, ...) on M4   net:_15319_ net:VSS
     Lef58EolKeepOut (19.2080, 18.8160) ...      on M4   net:_15322_ net:VDD
-    [WARNING DRT-9910] 3451 violations are left after 6 rounds; this layout does not close.
 
 The router entered each pin from the M5 track that runs over the pin column
 and closed the via with a minimum-area patch on M4. The patch reached 65 nm
@@ -72,12 +71,12 @@ Ingress
 -------
 
 The ingress routed to eight router violations (two in sign-off's routing
-check), all at macros that stand without a gap. The staging register files
-are stacked at a pitch of 28.032 um for a height of 28 um, and the group table
+check), all at macros that stand without a gap. The staging register files are
+stacked at a pitch of 28.032 um for a height of 28 um, and the group table
 SRAMs at exactly their height, so the M4 obstructions of neighbours are 32 nm
-and 0 nm apart. A trial with 96 nm
-added to both stacking pitches (in the ingress macro placement script, not
-part of this run) routed with no violation and left timing as it was.
+and 0 nm apart. A trial with 96 nm added to both stacking pitches (in the
+ingress macro placement script, not part of this run) routed with no violation
+and left timing as it was.
 
 Not checked
 -----------

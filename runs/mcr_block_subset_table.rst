@@ -11,7 +11,7 @@ and placed the table under the row's east end, about 40 um below the pins.
 
 The ninth macro of each row is mirrored, so its pins face east. The table's
 pins face west, so the two can share one channel, and the table then fits flush
-with the north and east edges: the channel between them is 12.3 um wide in a
+with the north and east edges. The channel between them is 12.3 um wide in a
 core of 138.8 um. Run block_6 places it there.
 
 =================  =========  ============  ================================

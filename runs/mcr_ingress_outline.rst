@@ -4,8 +4,8 @@ Ingress outline at the die-area goal
 The specification's limits carry a die-area goal of at most 11,500 um2 for
 the ingress. Run ingress_10 was 60.48 by 216.0 um (13,063.7 um2), because the
 group table's two SRAM pairs stood flush with the west edge and 14 um of
-output register had to fit between them and the east edge (record
-mcr_ingress_width). Its one V5 cut-spacing marker lay on the feedthrough net
+output register had to fit between them and the east edge (run record Ingress
+width). Its one V5 cut-spacing marker lay on the feedthrough net
 ``pbf_out[155]``.
 
 The ingress stays full height at the west of the unit, so the goal sets the
@@ -27,7 +27,7 @@ fourth stood flush north. Detailed routing left 667 markers where the band's
 SRAM met the east SRAM above it and at the band's east pins. The output
 register had been placed in the band, and ``u_issue.db_data[206]`` detoured
 around both SRAMs to its port. The ECO stage then stopped on the layout's
-faults (RCX-0577), so it has no GDS.
+faults in extraction, so it has no GDS.
 
 Attempt 2 (run ingress_11) keeps two back-to-back staging pairs and two words
 flush east in the south. One SRAM stands in the band with one staging word

@@ -59,8 +59,9 @@ The WNS above is the router's. Sign-off on ingress_7 passed slack, with
 +7.3 ps of setup at SS and +7.1 ps of hold at FF, and none of its worst five
 paths was a crossing.
 
-The ten router markers are at the stacked macros (see the block's routing
-record), and the ingress macro placement has to leave a gap between them.
+The ten router markers are at the stacked macros (run record Block routing at
+the register file pins), and the ingress macro placement has to leave a gap
+between them.
 
 Timing view
 -----------

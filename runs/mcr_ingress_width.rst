@@ -26,15 +26,15 @@ distribution bus pins, which take every M4 and M6 track there) can have a
 macro against its M4 pins. No arrangement of the twelve macros in 48.8 um met
 both rules.
 
-The least core width is now set to 56.08 um: the group table flush with the
-west edge at the north, and a 14 um strip between it and the east edge for the
-issue logic and the output register under the distribution bus pins. The
-staging buffer stands 14 um in from the west edge, flush with the south edge.
-The die is 60.48 by 216 um, near the plan's 58 by 216 um, but the placed
-utilization is 0.578 against the 0.64 target, so the floorplan check fails on
-utilization for the ingress. The plan's estimate of 30,000 cells for the
-ingress, from which its 64% and its width were derived, is three times the
-synthesized count.
+The least core width is now set to 56.08 um. The group table stands flush with
+the west edge at the north, and a 14 um strip between it and the east edge is
+kept for the issue logic and the output register under the distribution bus
+pins. The staging buffer stands 14 um in from the west edge, flush with the
+south edge. The die is 60.48 by 216 um, near the specification's 58 by 216 um,
+but the placed utilization is 0.578 against the 0.64 target, so the floorplan
+check fails on utilization for the ingress. The specification's estimate of
+30,000 cells for the ingress, from which its 64% and its width were derived, is
+three times the synthesized count.
 
 Timing
 ------

@@ -3,7 +3,7 @@ Whole sign-off runs
 
 Each level's routed layout was judged by whole runs of the sign-off command,
 one level after another. The first run of each layout was made with
-``--record``, which wrote its main figures to ``runs/signoff.csv``; the
+``--record``, which wrote its main figures to ``runs/signoff.csv``. The
 command's record check holds later runs to within 2% of them. No level
 reached SIGNOFF PASS.
 
@@ -38,8 +38,8 @@ mcr_block
       power_mw=252.99 setup_slack_ns=0.005136 hold_slack_ns=0.004632 timed_endpoints=69082
     SIGNOFF OPEN mcr_block (not signed off): 27 passed; open: ir
 
-The IR drop and a trial of a denser strap grid are in
-``runs/mcr_block_ir_grid.rst``.
+The IR drop and a trial of a denser strap grid are in the run record Block IR
+drop and the M5 strap pitch.
 
 mcr_ingress
 -----------
@@ -60,10 +60,11 @@ mcr_top
 
 The top was judged on run top_41, which keeps top_36's layout up to detailed
 routing and repairs it last against the port budgets that sign-off reads at
-SS and FF (``runs/top-correlation.rst``). The run was made with ``--record``
+SS and FF (run record Top timing, flow against sign-off). The run was made
+with ``--record``
 in a clean checkout of commit d462ccf with this build's partitions and their
 whole runs, and wrote the top's figures to ``runs/signoff.csv``. Its
-lock check had no reference folder there and read N/A; the lock is checked
+lock check had no reference folder there and read N/A. The lock is checked
 in CI. Excerpts::
 
     OPEN  electrical   11 of 13 items passed, 614 s
@@ -90,9 +91,9 @@ into the ingress) to -16.9 ps on 6 (block 3's outputs into the bridge). Hold,
 port skew, slew, IR and DRC read the same as on top_36 within 1 ps or 0.01%.
 The testbench, mutants, coverage, gate-level simulation, equivalence,
 structure, crossings, LVS, routing and the die-area goals passed. The top is
-timed by the partitions' views, not flat; flat timing is ``make flat-timing``
-and reads -18.8 ps at SS on 7 endpoints for top_41. The IR drop is split by
-segment in ``runs/top-ir-segments.rst``.
+timed by the partitions' views, not flat. Flat timing (``make flat-timing``)
+reads -18.8 ps at SS on 7 endpoints for top_41. The IR drop is split by
+segment in the run record Top IR drop by segment.
 
 The partitions' whole runs above were made before the die-area goals joined
 the limits. The ingress's goal (11,500 um2 against 13,063.7 um2) stands in

@@ -17,7 +17,7 @@ The first placement of the block at depth 40 (the record of the first
 partition placement) held 48,158 cells, 1.26 times its synthesized count,
 after scan flops, buffering and repair. With that ratio the unit comes to
 about 214,000 cells as placed at depth 40 and about 228,000 at depth 48,
-counting four blocks, the ingress and the top's own logic.
+counting four blocks, the ingress and the top's logic.
 
 Both figures fall short of the 325,000 cells of the requirements, whose
 estimate of 67,000 cells a block was not reached by the RTL as written. The

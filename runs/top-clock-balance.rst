@@ -3,7 +3,7 @@ Top clock balance, last repair and supply grid
 
 The top was rebuilt from the partitions of runs block_11 and ingress_10.
 Runs top_18 to top_36 took it from a detailed-route stage that overflowed
-global routing to a routed layout that meets setup and hold in the flow's own
+global routing to a routed layout that meets setup and hold in the flow's
 timing, with its clock arrivals through the hierarchy within 63 ps at SS, and
 with the M8 and M9 grid that the integration notes derive. ``top_36`` is the
 layout in ``build/mcr_top``. Run top_32 rebuilt ``top_31`` from the committed
@@ -14,8 +14,8 @@ scripts byte for byte.
 Results
 -------
 
-Timing is the flow's own at SS for setup and at SS and FF for hold, on
-parasitics extracted from the routed layout. Flat timing reads every level's
+The timing figures are the flow's, at SS for setup and at SS and FF for hold,
+on parasitics extracted from the routed layout. Flat timing reads every level's
 routed netlist and parasitics in one session (``make flat-timing``).
 
 =======  ==================================================  =======  ========  ========  =========  =========
@@ -39,10 +39,11 @@ top_38   last repair held to 290 ps of slew                  22,248   +6.7      
 top_39   supply vias to M7 spread to 0.078 um                         -44.9     -30,694   5.0
 =======  ==================================================  =======  ========  ========  =========  =========
 
-Cells are the top's own, with hold and delay cells. Every run routed with no
-router DRC marker. Runs top_37 to top_39 were built in a folder of their own
-and not kept; top_37's figures are the last repair's own. Run top_20 stopped on a script fault, top_25 was stopped
-when it began to rebuild a partition, and top_29 rebuilt top_27 exactly.
+Cells are those of the top, with hold and delay cells. Every run routed with no
+router DRC marker. Runs top_37 to top_39 were built in a separate folder and
+not kept, and top_37's figures are those of the last repair. Run top_20
+stopped on a script fault, top_25 was stopped when it began to rebuild a
+partition, and top_29 rebuilt top_27 exactly.
 
 Global routing in the south port strip
 --------------------------------------
@@ -102,10 +103,9 @@ Last repair
 A stage on the routed database repairs on extracted parasitics, routes and
 extracts again each round (``flow/top/eco.tcl``). Three rounds that each had
 to gain 0.2% of the period stopped at -16.4 ps on the bridge's read-back
-paths from block 3. Six rounds that route for any gain met them::
-
-    Round 4 kept: setup slack -7.227, total -16.494, hold slack 5.075
-    Round 5 kept: setup slack 0.505, total 0.000, hold slack 5.075
+paths from block 3. Six rounds that route for any gain met them. Round 4 was
+kept at -7.227 ps of setup slack (total -16.494 ps) and round 5 at +0.505 ps
+(total 0), both with 5.075 ps of hold slack.
 
 Supply grid
 -----------
@@ -121,12 +121,12 @@ a landing covers at most one strap. With 2.0 um straps alternating at a
     VDD: 1.63 % at 28.6 mW
     VSS: 1.80 %
 
-against the 2.0% limit, with the power of the top's own cells (28.6 mW).
+against the 2.0% limit, with the power of the top's cells (28.6 mW).
 That grid had shorted ``scan_out[3]`` on M7 to a supply strap at the north
 edge before. The north pins now use M5 alone, which no strap of the top
 occupies.
 
-The whole sign-off run adds each partition's power from that partition's own
+The whole sign-off run adds each partition's power from that partition's
 whole run, 1.18 W for the unit, and the drop then rises to 9.35% on VDD and
 10.39% on VSS, at the blocks' supply pins::
 
@@ -135,13 +135,13 @@ whole run, 1.18 W for the unit, and the drop then rises to 9.35% on VDD and
 
 The integration notes derived the bump pitch from the SRAM power alone, and
 the blocks take their current through the top's M7 straps onto their M6 pins.
-Both need to be derived again for the unit's whole power; the drop stands in
+Both need to be derived again for the unit's whole power. The drop stands in
 ``signoff/pending``.
 
 Flat timing of ``top_31`` misses setup at SS by 20.4 ps on the first
 passing-bus segment and on some ``mci_data`` inputs into the ingress, where
-the flow's own timing meets them; flat timing measures the input budgets from
-the mean arrival of all registers, the partitions' included. Hold is met in
+the flow's timing meets them. Flat timing measures the input budgets from the
+mean arrival of all registers, the partitions' included. Hold is met in
 both modes at both corners.
 
 Long clock wire
@@ -150,29 +150,27 @@ Long clock wire
 The first whole sign-off run, on ``top_32``, read a 379 ps slew at
 ``clkbuf_8_2_0_clk/A`` against the libraries' 320 ps limit, at the end of a
 290 um wire from a ``BUFx16f`` near the root. The tree builder had already
-warned of it::
-
-    [WARNING CTS-0915] 1 clock net(s) may not reach the rails within a pulse ...
-    The worst is at clknet_7_1_0_clk: slews of 350 and 347 ps
+warned of one such clock net, with slews of 350 and 347 ps at
+``clknet_7_1_0_clk``.
 
 Buffering such wires at the tree (``top_35``) changed the tree's balance and
 left setup 70 ps short after the last repair. The buffer is therefore put in
 on the routed database, ahead of the last repair, halfway along every clock
 wire whose ends stand more than 200 um apart. On ``top_36`` that was the one
-wire, and the repair then met setup with no pin over its limits::
+wire, and the repair then met setup with no pin over its limits. Its round 5
+was kept at +2.189 ps of setup slack (total 0) and 5.150 ps of hold slack::
 
     long clock wires: 1 buffers
-    Round 5 kept: setup slack 2.189, total 0.000, hold slack 5.150, pins at or over limits 0
 
 Sign-off
 --------
 
-The whole sign-off run on ``top_36`` (``runs/signoff.rst``) failed where the
-flow's own timing met. The input budgets count from the register nearest the
-mean clock arrival; sign-off took ``u_pb_stage2.data_out[329]`` at 777.7 ps,
-and the flow's own reading of the same constraints a register at 742.6 ps,
-so the input paths into the partitions met by 8 ps in the flow and missed by
-up to 19.9 ps at sign-off::
+The whole sign-off run on ``top_36`` (run record Whole sign-off runs) failed
+where the flow's timing met. The input budgets count from the register nearest
+the mean clock arrival. Sign-off took ``u_pb_stage2.data_out[329]`` at
+777.7 ps, and the flow's own reading of the same constraints a register at
+742.6 ps, so the input paths into the partitions met by 8 ps in the flow and
+missed by up to 19.9 ps at sign-off::
 
     fail setup/func/SS: -0.019887 ns (at least 0), mci_data[131] to u_ingress/mci_data[131]; 297 of 7838 endpoints miss
     fail hold/func/FF: -0.008001 ns (at least 0), axi_rst_n to u_axi_bridge.u_core.reset_n$_DFF_P_/D; 2 of 7838 endpoints miss

@@ -46,7 +46,7 @@ to ``u_pb_stage2.data_out[329]`` match the flow's within 4 ps except at
 ``clkbuf_6_2_0_clk`` (72.8 against 64.1 ps). At FF the clock of
 ``u_axi_bridge.u_core.reset_n`` arrives at 477.1 ps in sign-off and 462.3 ps
 in the flow, while the launch from ``axi_clk`` agrees within 1 ps (373.5 and
-373.0 ps); that 15 ps is the whole difference on the ``axi_rst_n`` hold path
+373.0 ps). That 15 ps is the whole difference on the ``axi_rst_n`` hold path
 (-8.0 ps against +8.5 ps). The two extractions differ by net, not by a
 common factor: ``clknet_5_2__f_clk`` has 31.3 fF in sign-off's and 27.6 fF
 in the flow's, ``clknet_13_7__f_clk`` 7.3 and 8.1 fF. No margin was added for
@@ -73,11 +73,10 @@ balance. The crossings from ``clk`` to ``axi_clk`` in the bridge then missed
 by 133 ps, since the ``axi_clk`` chain had been set before ``clk`` was
 balanced again. Spreading the V6 cuts (top_42) moved the trees as in top_39.
 Both were dropped. Top_41 keeps top_36's layout up to detailed routing and
-repairs against the per-corner references::
-
-    Round 1 kept: setup slack -23.142, total -96.946, hold slack 5.151
-    Round 2 kept: setup slack -19.303, total -88.445, hold slack 5.151
-    Round 3 undone: too little gain.
+repairs against the per-corner references. Its first round was kept at a
+setup slack of -23.142 ps (total -96.946 ps), the second at -19.303 ps (total
+of -88.445 ps), both with 5.151 ps of hold slack, and the third was undone for
+too little gain.
 
 The input paths into the ingress were repaired, and five paths from block 3
 to the bridge and one from ``u_db_station`` to block 3 were left, the worst

@@ -9,9 +9,9 @@ with ``make top``. Timing is read at SS on global-route parasitics with
 ideal clocks. The partitions have no timing views yet, so the paths of the
 three buses into and out of them are not timed in these runs.
 
-The first run used stand-in abstracts of both partitions at the plan's
-sizes. From the second run on the block's own abstract was used, and the
-last run used the abstracts of both partitions.
+The first run used stand-in abstracts of both partitions at the specification's
+sizes. From the second run on the block's abstract was used, and the last run
+used the abstracts of both partitions.
 
 Results
 -------
@@ -77,7 +77,7 @@ Not checked
 -----------
 
 Clock trees, detailed routing and the router's DRC were not run. Bus
-segments and the partitions' own paths are untimed until the partitions
+segments and the partitions' internal paths are untimed until the partitions
 write timing views. The grid was not analysed for IR drop, and the M6 to M7
 and M8 to M9 via spacings were not checked against the rule deck. The early
 sign-off check was run on the synthesized netlist only, not on the placed

@@ -26,7 +26,7 @@ under 1.2 mA::
     M6 596.80 88.089 -> M6 607.60 88.089   0.72 mA
     M6 618.40 88.089 -> M6 629.20 88.089   1.19 mA
 
-So about 80% of a block's 0.36 A crosses the few microns of its own 0.288 um
+So about 80% of a block's 0.36 A crosses the few microns of its 0.288 um
 M6 pins between the two M7 straps nearest the centre line and that node.
 The drop over that one segment, from its length, width and current, is most
 of the drop at the node:
@@ -56,19 +56,19 @@ Diagnosis
 In the layout a block takes its current from every crossing of the top's M7
 straps with its M6 pins, about 400 on each rail, and spreads it through its
 own grid to cells over its whole area. The drop inside a partition is judged
-by the partition's own run against its 0.5%. The top's check instead draws
+by the partition's whole run against its 0.5%. The top's check instead draws
 each partition's current at the centre of its pins, so it counts a drop in
 the partition's own M6 as the top's and concentrates 0.36 A on two straps.
 The row in ``signoff/pending`` is therefore marked as a fault of the check.
 What is left once the centre segment is taken out, 9 to 26 mV (1.3% to
-3.7%), is the top's own share from M7 to the bumps and stays over 2.0% on
+3.7%), is the top's share from M7 to the bumps and stays over 2.0% on
 the worst block. That part needs the bump pitch and the M8 and M9 grid derived
 again at the unit's 1.18 W, as the integration notes say.
 
 Not done
 --------
 
-No own stand-in check with the partitions' power spread over their pins was
-written, and no grid change was tried. A strap of each rail on each
+No stand-in check of the project with the partitions' power spread over their
+pins was written, and no grid change was tried. A strap of each rail on each
 partition's centre line would remove the centre segment from the check's
 figure without changing the drop that the layout has, so it was not made.

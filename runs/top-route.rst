@@ -5,7 +5,7 @@ Top run: clock tree, routing and the GDS
 The top was taken from its global-routed placement through the clock tree,
 detailed routing and fill to a GDS that holds all five partition instances
 (``make top-final``). The partitions' routed timing views were read from the
-clock tree on. Timing below is the flow's own, at SS for setup and at SS and
+clock tree on. Timing below is the flow's, at SS for setup and at SS and
 FF for hold, on parasitics extracted from the routed layout and read back as
 SPEF. Paths inside the partitions are timed by their Liberty views, not flat.
 
@@ -74,12 +74,12 @@ detailed routing, on extracted wires, followed by an incremental route.
     -164.6   slack (VIOLATED)
 
 The repair had buffered every net over and into the partitions against
-crosstalk, which no limit of this design asks for. That repair
-is turned off in the router's own settings in ``tools/``. In
-``top_11`` the whole layout was also placed with the partition views, which
-put 3,285 buffers on the partition nets on placement estimates, crowded the
-spine and overflowed in global routing. The top is therefore still placed
-without the partition views, and reads them from the clock tree on.
+crosstalk, which no limit of this design asks for. That repair is turned off in
+the router's settings in ``tools/``. In ``top_11`` the whole layout was also
+placed with the partition views, which put 3,285 buffers on the partition nets
+on placement estimates, crowded the spine and overflowed in global routing. The
+top is therefore still placed without the partition views, and reads them from
+the clock tree on.
 
 ``top_12`` missed by 22 ps from block 3 into the bridge and from the station
 into block 3. Setup is now also repaired on extracted wires before the hold
@@ -134,7 +134,7 @@ slack,electrical,clocks,routing,placement,macros,grid`` on ``top_14``, in
 11 minutes at 7.3 GB. Placement, electrical, grid, macros and routing passed,
 and hold passed in every mode and corner (4.8 ps at the worst, at FF). The
 command reads a mean ``clk`` latency of 561 ps, 104 ps of skew among the
-top's own registers and 28 ps of clock slew::
+top's registers and 28 ps of clock slew::
 
     fail setup/func/SS: -0.009912 ns, pb_in[36] to u_pb_stage1.data_out[36]$_DFF_P_/D; 1 of 7838 endpoints miss
     fail min_period/func/SS: -0.000323 ns, u_ingress/clk
@@ -151,7 +151,7 @@ IR drop
 
 The power and IR checks of the sign-off command were run alone on
 ``top_14``, with the bumps of the integration notes as sources on M9. Power
-is 35.6 mW, the top's own cells with the partitions only as far as their
+is 35.6 mW, the top's cells with the partitions only as far as their
 views state, so both figures are estimates::
 
     fail drop/VDD: 3.0621 % (at most 2), 21.4 mV at _09811_ (539.514, 63.45)

@@ -38,7 +38,7 @@ def unescape(name):
 
 def read_def(path, components=None, nets=None):
     """Placement of the wanted components, and the routed length by layer and the
-    connections of the wanted nets; None wants all."""
+    connections of the wanted nets. None wants all."""
     if not os.path.exists(path):
         raise Missing("%s is missing" % path)
     placed = {}
@@ -148,7 +148,7 @@ def read_lef_pins(path, macro):
 
 
 def segment_nets(flat_dir, setup):
-    """{segment: set of (instance or '', net)} from the worst path to each end; the
+    """{segment: set of (instance or '', net)} from the worst path to each end. The
     report's worst slack must be the session's figure."""
     found = {}
     for segment in SEGMENTS:

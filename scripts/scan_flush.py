@@ -413,7 +413,7 @@ class Tracer:
 
 
 # cell models
-# Functional models of the kit's cells come from its Liberty; the clock gate
+# Functional models of the kit's cells come from its Liberty. The clock gate
 # and the macros are added separately.
 
 def liberty_files(platform):

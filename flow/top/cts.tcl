@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # clock trees in lvt
 # Each partition's clock pin is a sink with the insertion delay of its timing
-# view, so the tree meets that pin early by the partition's own latency.
+# view, so the tree meets that pin early by the partition's latency.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$::env(CTS_ARGS)

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # global route and repair on its parasitics
 global_route -congestion_report_file $report_dir/congestion_route.rpt
-# Hold is left to the repair on extracted wires below: on global-route
+# Hold is left to the repair on extracted wires below, because on global-route
 # estimates the clock trunks come out some 80 ps late, and hold repair there
 # added thousands of buffers that the routed trees did not need.
 estimate_parasitics -global_routing

@@ -31,7 +31,7 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"read {def_file}: top cell {top.name}, {top.child_instances()} instances")
 
-# kit cells, then each partition's own layout
+# kit cells, then each partition's layout
 # A partition's GDS carries its own copies of the kit's cells. Those are
 # skipped, so that no cell gets its shapes twice.
 cell_gds = [

@@ -64,7 +64,7 @@ if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
   source $::env(ROUTER_HOOK)
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*}
-# The hold buffers on the egress outputs filled the south port strip: at FF
+# The hold buffers on the egress outputs filled the south port strip. At FF
 # a block's output launches some 35 ps before the mean of the top's wire-bound
 # tree, which took five BUFx2 a bit. The HB delay cells give that in one or two.
 unset_dont_use {HB*xp67_ASAP7*}

@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
-# Rails on M1 and M2 feed the top's own cells in the spine, channels and port
+# Rails on M1 and M2 feed the top's cells in the spine, channels and port
 # strips. M7 straps run over everything, and M8 and M9 carry the unit's supply
 # to the bumps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9

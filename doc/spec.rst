@@ -253,7 +253,7 @@ every block, and its handle queued, at edge 7. It is picked at edge 9, and
 its beats are read from the buffer at edges 11 to 14. The credit leaves the
 block register at edge 15 and updates the outstanding count at edge 18, and
 a cell that waited only for it has beat 0 in the output register at edge
-22. The round trip is 22 cycles, so at one cell every four cycles about six
+22. The round trip is 22 cycles, so at one cell every four cycles five to six
 credits of each block are in use at full rate, far below the reset limit of
 48.
 
@@ -261,8 +261,8 @@ Cell buffer
 -----------
 
 The cell buffer holds 64 cells, one for each handle, which is the largest
-credit limit. At the reset limit (the queue depth) and full rate about five of
-them are in use, and the rest absorb links that stall. A block never holds
+credit limit. At the reset limit (the queue depth) and full rate five to six
+of them are in use, and the rest absorb links that stall. A block never holds
 more cells than its limit, so the free list is never empty when a cell
 arrives.
 

@@ -119,6 +119,11 @@ tried at which both rails pass::
     PASS drop/VDD: 1.818 % (at most 2.0), 12.7 mV at u_pb_stage1.data_out\[75\]$_DFF_P_/VDD (221.049, 38.070) um
     PASS drop/VSS: 1.789 % (at most 2.0), 12.5 mV at clk_balance6294/VSS (220.725, 107.460) um
 
+The sign-off command's ``ir`` check, run alone on top_41 with the 40 um
+sources, reads 7.81% (54.7 mV) on VDD at ``u_block3`` and 8.59% (60.1 mV) on
+VSS at ``u_block0``, against 9.35% and 10.39% on the 60 um pitch, still at
+the partitions' centre-line nodes.
+
 The check was seen to fail on a bad input and to pass on a lighter one. Both
 inputs are copies of the partitions' sign-off reports with ``power_mw``
 scaled, in the build folder, and neither runs in CI::

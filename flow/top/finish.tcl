@@ -5,6 +5,29 @@ source flow/top/open.tcl
 
 set report_dir $::env(REPORT_DIR)
 
+# supply cuts at the deck's V6 spacing
+# The stacks from the rails to the M7 straps were built with their V6 cuts
+# 34 nm apart, where the deck wants 45 nm. Their arrays are spaced out here
+# inside the same metal, since building the grid at the wider pitch moved
+# the placement and the clock tree and lost 45 ps (run top_42).
+set cut_spacing 46
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne "V6" || [$params getXCutSpacing] >= $cut_spacing} continue
+  set cut [$params getXCutSize]
+  set columns [$params getNumCutCols]
+  set width [expr {$columns * $cut + ($columns - 1) * [$params getXCutSpacing]}]
+  set spaced [expr {($width + $cut_spacing) / ($cut + $cut_spacing)}]
+  set margin [expr {($width - ($spaced * $cut + ($spaced - 1) * $cut_spacing)) / 2}]
+  $params setXCutSpacing $cut_spacing
+  $params setNumCutCols $spaced
+  $params setXBottomEnclosure [expr {[$params getXBottomEnclosure] + $margin}]
+  $params setXTopEnclosure [expr {[$params getXTopEnclosure] + $margin}]
+  $via setViaParams $params
+  puts "[$via getName]: $columns cuts at [expr {$width}] nm, now $spaced at $cut_spacing nm spacing"
+}
+
 # fill every row
 filler_placement $filler_cells
 global_connect

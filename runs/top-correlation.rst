@@ -86,6 +86,25 @@ on 246 for top_36, and meets hold in both modes at SS and FF. The ECO stage
 ran the same at 4 and 6 threads.
 
 All runs keep the clock through the hierarchy as top_36 built it, 716 to
-794 ps at SS. With 5% of derate on that latency, the OCV between launch and
-capture takes some 75 ps from every port budget and crossing, which is what
-these paths miss by. A shorter tree is the open fix.
+794 ps at SS. The derate on the unshared part of that latency costs 51 ps on
+block 3's outputs into the bridge, and a structure from the unit's centre
+saves about 10 ps of it (run record Top clock through the hierarchy).
+
+Extraction
+----------
+
+The three slews over 320 ps and the clock delays that differ by net come from
+the extraction. The sign-off command extracts with the installed OpenROAD,
+and the flow with the router's own extraction, both from the same rules file.
+On top_41's final layout the two were compared net by net::
+
+    net48301 (hold48300/Y to u_db_station.db_data_out[442]/D)
+        router 13.94 fF, OpenROAD 16.97 fF, sign-off 16.97 fF
+
+Over the 7,981 nets above 2 fF, OpenROAD's total capacitance is 0.95 of the
+router's at the median, and the ratio spreads from 0.69 to 1.46 by net. The
+flow reads 273 ps of slew on ``hold48300/Y``, sign-off 330 ps, so a slew
+margin in the last repair misses the pins whose wires the router's
+extraction reads light. Taking the last repair's parasitics from OpenROAD
+instead was not tried, since the router's repair rounds extract on their
+own.

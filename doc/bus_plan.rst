@@ -36,9 +36,9 @@ written from.
 ============ =========== ========
 level        run         commit
 ============ =========== ========
-mcr_top      top_41      d462ccf
-mcr_ingress  ingress_10  d462ccf
-mcr_block    block_11    d462ccf
+mcr_top      top_45      fd62b28
+mcr_ingress  ingress_10  fd62b28
+mcr_block    block_11    fd62b28
 ============ =========== ========
 
 Placement

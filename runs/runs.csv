@@ -67,3 +67,4 @@ block_15,mcr_block,41096,trial grid: finish after ECO,,,-16.6,-184.5,8.8,0,0,,23
 block_16,mcr_block,41096,trial grid: finish after ECO,,,-7.5,-76.2,6.8,0,0,,23063.9,mcr_block_ir_channel
 block_17,mcr_block,41096,trial grid: ECO with shorts,,,-3.4,-14.1,,,19,,23063.9,mcr_block_ir_channel
 top_44,mcr_top,5272,trial clock structure: finish after ECO,20067,,-32.6,-1379.2,5.1,0,0,2506.7,154227.7,top-clock-structure
+top_45,mcr_top,5272,finish after ECO,22206,,-19.0,-73.2,5.2,0,0,2908.8,154227.7,signoff

@@ -68,3 +68,11 @@ block_16,mcr_block,41096,trial grid: finish after ECO,,,-7.5,-76.2,6.8,0,0,,2306
 block_17,mcr_block,41096,trial grid: ECO with shorts,,,-3.4,-14.1,,,19,,23063.9,mcr_block_ir_channel
 top_44,mcr_top,5272,trial clock structure: finish after ECO,20067,,-32.6,-1379.2,5.1,0,0,2506.7,154227.7,top-clock-structure
 top_45,mcr_top,5272,finish after ECO,22206,,-19.0,-73.2,5.2,0,0,2908.8,154227.7,signoff
+top_46,mcr_top,5272,trial last repair: finish after ECO,,,-38.5,,,0,,,154227.7,top-last-repair
+top_47,mcr_top,5272,finish after ECO,22288,,6.1,0.0,5.1,0,0,2919.8,154227.7,top-last-repair
+top_48,mcr_top,5272,trial clock wires: finish after ECO,22846,,0.4,0.0,-12.1,0,0,2930.2,154227.7,top-last-repair
+top_49,mcr_top,5272,trial axi_clk trunk: finish after ECO,21882,,-246.9,-16870.6,4.8,0,0,2682.1,154227.7,top-last-repair
+top_50,mcr_top,5272,trial scan_en free: ECO,,,-27.2,,,,,,154227.7,top-last-repair
+top_51,mcr_top,5272,finish after ECO,22299,,6.5,0.0,5.2,0,0,2919.1,154227.7,top-last-repair
+top_52,mcr_top,5272,trial clock wires: detailed route with markers,,,,,,,3141,,154227.7,top-last-repair
+top_53,mcr_top,5272,finish after ECO,22299,,6.5,0.0,5.2,0,0,2919.1,154227.7,signoff

@@ -5,30 +5,79 @@ source flow/top/open.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# long clock wires
-# The tree builder left a 290 um wire near the root, whose far load saw a
-# 379 ps slew at sign-off against the libraries' 320 ps limit, and the
-# repair leaves clock nets alone. A buffer goes halfway along every clock
-# wire whose driver and load stand more than clock_wire_length apart, and
-# its nets are routed before the repair.
+# partition pins on late paths
+# A partition drives its outputs from cells sized for the short wire of its
+# own budget, so a long top wire slows the pin itself (u_block3/cfg_rdata at a
+# 158 ps slew into 33 fF, 455 ps after its clock pin in run top_41), and a
+# slow input edge costs the partition's setup arc. A late path through such a
+# pin gets a buffer at the pin, which the repair below sizes.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(REPORT_DIR)/eco_pins.spef
+read_spef $::env(REPORT_DIR)/eco_pins.spef
+read_budgets
 set touched {}
-foreach net [get_nets clknet_*] {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  lassign [pin_location $driver] x0 y0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [pin_location $load] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $clock_wire_length} {
-      set stage [insert_buffer -buffer_cell $clock_wire_buffer -load_pins [list $load] \
-        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -buffer_name clk_wire -net_name clk_wire]
-      set_dont_touch $stage
-      foreach wire [get_nets -of_objects [get_pins [get_full_name $stage]/*]] {
-        lappend touched [get_full_name $wire]
-      }
+set pin_buffers 0
+foreach inst [get_cells -filter "ref_name =~ mcr_*"] {
+  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [catch {get_property $pin slack_max} slack] || $slack eq "" || $slack > $pin_buffer_slack} continue
+    if {[get_name $pin] eq "clk" || [pin_slew $pin] < $pin_buffer_slew} continue
+    set direction [get_property $pin direction]
+    lassign [pin_location $pin] x y
+    set reach 0.0
+    foreach other [get_pins -of_objects $net] {
+      if {[get_full_name $other] eq [get_full_name $pin]} continue
+      lassign [pin_location $other] x1 y1
+      set reach [expr {max($reach, abs($x1 - $x) + abs($y1 - $y))}]
+    }
+    if {$reach < $pin_buffer_reach} continue
+    if {$direction eq "output"} {
+      set stage [insert_buffer -buffer_cell $pin_buffer_cell -net $net -location [list $x $y] \
+        -buffer_name pin_buffer -net_name pin_buffer]
+    } else {
+      set stage [insert_buffer -buffer_cell $pin_buffer_cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name pin_buffer -net_name pin_buffer]
+    }
+    foreach wire [get_nets -of_objects [get_pins [get_full_name $stage]/*]] {
+      lappend touched [get_full_name $wire]
+    }
+    incr pin_buffers
+  }
+}
+puts "partition pins: $pin_buffers buffers"
+
+# scan enable tree
+# The case analysis on scan_en hides the slews of its tree from the repair,
+# while sign-off judges them in both modes (u_pb_stage1's scan enables at
+# 334 ps in run top_47). The tree's limits are repaired with scan_en free,
+# and setup with it held, since it carries no functional path.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+unset_case_analysis [get_ports scan_en]
+set_max_transition $eco_max_transition [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
     }
   }
 }
-puts "long clock wires: [expr {[llength $touched] / 2}] buffers"
+
+# long clock wires
+# The tree builder left a 290 um wire near the root, whose far load saw a
+# 379 ps slew at sign-off against the libraries' 320 ps limit, and the
+# repair leaves clock nets alone. Every clock wire whose driver and load
+# stand more than clock_wire_length apart is cut into equal segments no
+# longer than that, and its nets are routed before the repair.
+lappend touched {*}[split_clock_wires $clock_wire_length $clock_wire_length]
+puts "long clock wires and partition pins: [expr {[llength $touched] / 2}] buffers"
 detailed_placement
 destroy_wires $touched
 global_route
@@ -44,6 +93,28 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(REPORT_DIR)/eco.spef
 read_spef $::env(REPORT_DIR)/eco.spef
 read_budgets
+
+# margins for sign-off's extraction
+# Sign-off's extraction gives some nets up to 1.46 times the router's
+# capacitance (record top-correlation). Three data pins that read 273 ps here
+# came to 332 ps there, and at FF sign-off's clock reaches the bridge's clk
+# registers 15 ps later. The repair keeps slews under 260 ps, and 15 ps more
+# hold on the crossings from axi_clk into clk where setup has room for it.
+# On all of them the hold cells cost the request paths 29 ps of setup (run
+# top_46). The path from axi_rst_n to the bridge's reset_n keeps too little
+# setup for the margin to be met (record top-last-repair).
+set_max_transition $eco_max_transition [current_design]
+set crossing_clocks {}
+foreach path [find_timing_paths -path_delay min -corner ff -from [get_clocks axi_clk] -to [get_clocks clk] \
+    -group_path_count 1000 -slack_max $crossing_hold_margin] {
+  set end [get_property $path endpoint]
+  if {[get_property $end slack_max] < $crossing_setup_room} continue
+  lappend crossing_clocks {*}[get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == true"]
+}
+puts "crossings into clk with more hold margin: [llength $crossing_clocks]"
+if {[llength $crossing_clocks]} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] $crossing_clocks
+}
 repair_routed 5 5
 
 save_stage

@@ -61,6 +61,8 @@ foreach inst [get_cells -filter "ref_name =~ mcr_*"] {
 }
 close $out
 
+port_skew_report $report_dir/final_port_skew.rpt
+
 # figures
 set drc 0
 if {[file exists $report_dir/route_drc.rpt]} {

@@ -249,3 +249,79 @@ proc pin_location {pin} {
   lassign [$iterm getAvgXY] found x y
   list [microns $x] [microns $y]
 }
+
+# long clock wires
+# Every clock wire whose driver and load stand more than threshold apart is
+# cut into segments of at most the given length, by buffers spaced evenly
+# along the straight line between them. The stages are kept from repair, and
+# the nets that they touch are returned.
+proc split_clock_wires {threshold length} {
+  set touched {}
+  set stages {}
+  # the stages already kept from repair would refuse a buffer at their input
+  set kept [get_cells -quiet {clk_balance* clk_wire* axi_clk_delay*}]
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
+  foreach net [get_nets clknet_*] {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [pin_location $driver] x0 y0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_location $load] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $threshold} continue
+      set segments [expr {int(ceil($distance / $length))}]
+      set end $load
+      for {set i [expr {$segments - 1}]} {$i > 0} {incr i -1} {
+        set share [expr {double($i) / $segments}]
+        set stage [insert_buffer -buffer_cell $::clock_wire_buffer -load_pins [list $end] \
+          -location [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]] \
+          -buffer_name clk_wire -net_name clk_wire]
+        lappend stages $stage
+        foreach wire [get_nets -of_objects [get_pins [get_full_name $stage]/*]] {
+          lappend touched [get_full_name $wire]
+        }
+        set end [get_pins [get_full_name $stage]/A]
+      }
+    }
+  }
+  foreach stage [concat $kept $stages] {
+    set_dont_touch $stage
+  }
+  return $touched
+}
+
+# port registers of clk and their clock spread at each corner
+# Port registers are those next to a port, as the port skew limit counts
+# them: 1,155 in run top_41, as in sign-off.
+proc port_skew_report {file} {
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
+      [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    if {[string match mcr_* [get_property $cell ref_name]]} continue
+    dict set registers [get_full_name $cell] 1
+  }
+  set out [open $file w]
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set times {}
+    set worst ""
+    set worst_time 0
+    dict for {pin time} $pins {
+      if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} continue
+      lappend times $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread 0.0
+    dict for {pin time} $pins {
+      if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} continue
+      if {abs($time - $mean) > $spread} {
+        set spread [expr {abs($time - $mean)}]
+        set worst [get_full_name $pin]
+        set worst_time $time
+      }
+    }
+    puts $out [format "%s registers %d mean %.1f skew %.1f at %s (%.1f)" $corner [llength $times] $mean $spread $worst $worst_time]
+  }
+  close $out
+}

@@ -40,7 +40,8 @@ Each try adds to ``flow/power.tcl``, switched on by settings in
 fixed pitch. Some add an M5 pair, 0.312 um wide, at each row end that a macro
 cuts, unless a core pair lies within a set reach. A second pdngen pass then
 joins the new pairs to the rails and the M6 straps. Drops and slack are
-sign-off's (``--only ir,slack``), and router markers are the flow's.
+sign-off's (``--only`` runs with ir and slack), and router markers are the
+flow's.
 
 =========  =========================================  ================  ===================  =======  ======
 Run        Change                                     VDD / VSS drop    Setup SS WNS / TNS   Hold     Router
@@ -56,20 +57,46 @@ block_16   macro pairs 0.12 um at 1.8 um, first       0.515% / 0.524%   -7.5 / -
            pair clear of a neighbour's halo
 block_17   block_16 with a 1.0 um reach               not run           -3.4 / -14.1 ps at   not run  19
                                                                         global route                  shorts
+block_18   block_16 with the M6 straps 1.536 um       2.01% / 1.97%     -5.8 / -9.5 ps       9.1 ps   0
+           higher, no channel pairs in the north
+block_19   block_18 with 0.12 um north channel pairs  not run           not reached          not run  246
+block_20   block_16 with an extra M6 pair at the      not run           -18.0 / -365.0 ps    not run  2
+           north edge, 0.12 um north channel pairs                      in the flow
+block_21   block_20 with 0.312 um north pairs only    not run           not reached          not run  240
+           where no core pair is within 3.5 um
+block_22   block_18 with all channel pairs, open      not run           -45.3 / -321.1 ps    not run  0
+           core pairs, no pairs over subset table                       in the flow
+block_23   block_22 without north channel pairs       not run           -13.9 / -168.5 ps    not run  0
+                                                                        in the flow
+block_24   block_22 with three north channel pairs    not run           -1.3 ps on db_data   not run  0
+                                                                        in the flow
+block_25   block_16 with the M6 straps 1.536 um       not run           not reached          not run  196
+           higher
+block_26   block_25 with open core pairs at 2.7 um    not run           not reached          not run  186
+block_27   block_26 with 0.216 um north channel       0.49% / 0.61%     +3.0 / 0 ps          2.4 ps   4
+           pairs
+block_28   block_27, each north pair clear of the     0.64% / 0.49%     -2.6 / -5.8 ps       5.1 ps   0
+           wider pair below it
+block_29   block_28 with 0.216 um channel pairs       not run           -28.3 / -628.5 ps    not run  0
+           everywhere                                                   in the flow
+block_30   block_28 with 0.216 um core straps         not run           -44.0 / -448.6 ps    not run  0
+                                                                        in the flow
 =========  =========================================  ================  ===================  =======  ======
 
 Block_13 used a width that the kit's M5 width table does not allow, and its
 detailed routing did not close. Block_17 ended with 19
-shorts after the ECO stage, and extraction stopped on them. The picture shows
-block_16's channel at 50 to 75 um in x and 40 to 60 um in y, with its
-channel-end pair beside the west register file and the macro pairs over
-both files.
+shorts after the ECO stage, and extraction stopped on them. Block_19, 21, 25
+and 26 also stopped at extraction, with their router markers over
+``u_buffer_bank0_word6`` and the north pins. The four markers of block_27 are
+a short between its own supply straps, where a 0.216 um north pair met a
+0.312 um pair below it at the east end of the channel beside the subset
+table. Block_28 starts each north pair 0.2 um above its rows. Rows marked
+"in the flow" give the flow's routed slack, which read block_16 1.6 ps worse
+and block_28 3.1 ps better than sign-off. Block_28's figures come from its
+whole sign-off run.
 
-.. image:: mcr_block_ir_channel.png
-   :width: 500
-
-Setup
------
+Setup in block_13 to 17
+-----------------------
 
 Every failing path of these tries runs from the ``db_data`` and ``cfg``
 inputs to the write registers in the north channels, under the north macro
@@ -79,16 +106,100 @@ detailed routes detour. In block_14 one of these nets (``net3167``) is 128 um
 long, against 56 um in block_11. Global-route timing, -2.8 to -6.5 ps in every
 try, did not show this. Only the extracted routes did.
 
+North edge and core rows
+------------------------
+
+Block_16 rebuilt from its patch gave the same figures as before. All of its
+drops above 3.5 mV lay in one place, the top rows of the channel between
+``u_buffer_bank0_word4`` and ``word5``, at the clock root buffer
+``clkbuf_0_clk`` and two leaf buffers at (68.26, 166.9 to 167.7) um, 2.5 um
+above the last M6 strap::
+
+    fail drop/VDD: 0.51529 % (at most 0.5), 3.61 mV at clkbuf_0_clk (68.256, 167.67)
+    fail drop/VSS: 0.52386 % (at most 0.5), 3.67 mV at clkbuf_leaf_220_clk (68.256, 166.86)
+
+Its register files read 3.38 mV under the north row and 3.13 mV under the
+south row, which the M6 straps cross six and seven times.
+
+Moving the M6 straps 1.536 um up (eight feedthrough pin steps, so that the
+passing bus keeps its relation to the straps) puts the last pair 1.7 um
+below the core's north edge and cleared that place. It costs the south
+register files their seventh M6 crossing, and they then read 3.33 mV. An
+extra M6 pair at the north edge instead (block_20 and 21) took M6 tracks from
+the distribution bus where it turns west from its pins, and neither routed
+well. Block_18 shows that the north channels cannot do without their end
+pairs (12 to 14 mV at the row ends). The open core pairs at 2.7 um hold the
+core rows below 2.7 mV with the straps moved.
+
+Distribution bus inputs
+-----------------------
+
+The failing paths of every try run from ``db_data`` to
+``u_write.bus_data``, and their slack follows no trend in the grid. Block_27
+met setup in sign-off, and block_28, which differs from it at one channel end
+only, missed by 2.6 ps. Block_30, which differs from block_28 only in the
+width of the core straps, missed by 44 ps in the flow. Two kinds of path
+miss. In one, a ``BUFx2`` port buffer drives 15 to 25 fF to a register in the
+channel beside ``u_buffer_bank0_word2`` and ``word3``, 50 um west of its
+pin. In the other,
+the register lies near its pin and two or three hold buffers stand in front
+of it::
+
+    db_data[83] (in)                      0.0088    0.7202
+    input3347/Y (BUFx2_ASAP7_75t_L)       0.0397    0.7600
+    hold21490/Y (BUFx4_ASAP7_75t_L)       0.0418    0.8018
+    hold21491/Y (BUFx4_ASAP7_75t_L)       0.0279    0.8298
+    -0.0026   slack (VIOLATED)
+
+The registers of ``u_write.bus_data`` are clocked 27 to 50 ps before the
+mean arrival at SS. In the flow's hold report at the fast corner the inputs'
+reference latency lies 26 ps below these registers' clock (134.1 against
+160.7 ps in block_22), so hold repair puts buffers in front of them. Sign-off
+then finds hold met by 2 to 9 ps with those buffers in place. Routed
+``db_data`` paths from pin to first register average 53.0 um in block_28,
+against 49.5 um in block_11 and 51.5 um in block_16, with 36, 12 and 28 of
+them over 80 um.
+
 Result
 ------
 
-The drop fell by a factor of about four, but no try met the limit and setup
-together. The core grid leaves a floor of 3.0 to 3.6 mV at clock leaf buffers
-2.2 to 2.7 um from a stack and in the top rows, 3.3 um above the last M6
-strap. A pass needs lower-resistance stacks or a little more strap in the core
-grid, and setup margin on the distribution bus inputs into the north
-channels. Block_16's scripts are kept as ``runs/mcr_block_ir_channel.patch``
-(``git apply`` on the flow scripts) and are not in the build, which keeps
-block_11. The same two causes were found at the ingress's staging register
-files (10.6 mW each, 11.8 mV) and at ``clkbuf_leaf_29_clk``, 3.5 um from its
-channel's one strap. The ingress was not changed.
+The whole sign-off run on block_28 fails the drop on VDD at 0.64% and setup
+at SS by 2.6 ps, and passes the drop on VSS::
+
+    fail drop/VDD: 0.64186 % (at most 0.5), 4.49 mV at clkbuf_leaf_320_clk (88.236, 50.49)
+    fail setup/func/SS: -0.002606 ns (at least 0), db_data[83] to u_write.bus_data[83]$_DFF_P_/D;
+      5 of 33405 endpoints miss, by 0.005774 ns in all
+
+Six terminals lie above 3.5 mV, at ``clkbuf_leaf_320_clk`` and
+``clkbuf_leaf_321_clk``, which stand one above the other at the west end of
+the two top rows of the south channel between ``u_buffer_bank1_word6`` and
+``word7``. Their rail reaches a 0.12 um core pair 0.75 um away, so the
+channel end gets no pair of its own, and the rows lie 2.7 um from both M6
+straps since they were moved. Block_27 failed in the same way on VSS, at a
+row of hold and leaf buffers beside the core pair in the north channel
+between ``u_buffer_bank0_word6`` and ``word7`` (4.27 mV). The picture
+shows block_28 at 78 to 103 um in x and 40 to 60 um in y, with that channel, its core pair at its west end, its end pair at
+the east end and the open core pairs above it.
+
+.. image:: mcr_block_ir_channel.png
+   :width: 500
+
+A pass needs a stack of lower resistance under the core pairs that cross the
+channels, or an end pair at every channel end, and setup margin on the
+``db_data`` inputs that the grid alone does not give. Wider core straps
+(block_30), 0.216 um pairs in every channel (block_29) and 0.312 um pairs at
+every north channel end with the straps moved (block_22) each lost 28 to
+45 ps there. The build keeps block_11, whose grid is in the
+flow scripts. Block_16's scripts are kept as
+``runs/mcr_block_ir_channel.patch`` and block_28's as
+``runs/mcr_block_ir_block28.patch``, each for ``git apply`` on the flow. The same two causes were found at the
+ingress's staging register files (10.6 mW each, 11.8 mV) and at
+``clkbuf_leaf_29_clk``, 3.5 um from its channel's one strap. The ingress was
+not changed.
+
+Not checked
+-----------
+
+Block_28's scripts are kept only as a patch, outside the build. Only block_16, 18, 27 and 28
+were judged by sign-off, and only block_28 by a whole run. The other tries
+stand on the flow's routed timing and router markers.

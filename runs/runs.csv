@@ -76,3 +76,16 @@ top_50,mcr_top,5272,trial scan_en free: ECO,,,-27.2,,,,,,154227.7,top-last-repai
 top_51,mcr_top,5272,finish after ECO,22299,,6.5,0.0,5.2,0,0,2919.1,154227.7,top-last-repair
 top_52,mcr_top,5272,trial clock wires: detailed route with markers,,,,,,,3141,,154227.7,top-last-repair
 top_53,mcr_top,5272,finish after ECO,22299,,6.5,0.0,5.2,0,0,2919.1,154227.7,signoff
+block_18,mcr_block,41096,trial grid: finish after ECO,,,-5.8,-9.5,9.1,0,0,,23063.9,mcr_block_ir_channel
+block_19,mcr_block,41096,trial grid: ECO with markers,,,,,,,246,,23063.9,mcr_block_ir_channel
+block_20,mcr_block,41096,trial grid: finish after ECO,,,-18.0,-365.0,,,2,,23063.9,mcr_block_ir_channel
+block_21,mcr_block,41096,trial grid: ECO with markers,,,,,,,240,,23063.9,mcr_block_ir_channel
+block_22,mcr_block,41096,trial grid: finish after ECO,,,-45.3,-321.1,,,0,,23063.9,mcr_block_ir_channel
+block_23,mcr_block,41096,trial grid: finish after ECO,,,-13.9,-168.5,,,0,,23063.9,mcr_block_ir_channel
+block_24,mcr_block,41096,trial grid: finish after ECO,,,-1.3,,,,0,,23063.9,mcr_block_ir_channel
+block_25,mcr_block,41096,trial grid: ECO with markers,,,,,,,196,,23063.9,mcr_block_ir_channel
+block_26,mcr_block,41096,trial grid: ECO with markers,,,,,,,186,,23063.9,mcr_block_ir_channel
+block_27,mcr_block,41096,trial grid: finish after ECO,,,3.0,0.0,2.4,0,4,,23063.9,mcr_block_ir_channel
+block_28,mcr_block,41096,trial grid: finish after ECO,,,-2.6,-5.8,5.1,0,0,,23063.9,mcr_block_ir_channel
+block_29,mcr_block,41096,trial grid: finish after ECO,,,-28.3,-628.5,,,0,,23063.9,mcr_block_ir_channel
+block_30,mcr_block,41096,trial grid: finish after ECO,,,-44.0,-448.6,,,0,,23063.9,mcr_block_ir_channel

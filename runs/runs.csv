@@ -89,3 +89,9 @@ block_27,mcr_block,41096,trial grid: finish after ECO,,,3.0,0.0,2.4,0,4,,23063.9
 block_28,mcr_block,41096,trial grid: finish after ECO,,,-2.6,-5.8,5.1,0,0,,23063.9,mcr_block_ir_channel
 block_29,mcr_block,41096,trial grid: finish after ECO,,,-28.3,-628.5,,,0,,23063.9,mcr_block_ir_channel
 block_30,mcr_block,41096,trial grid: finish after ECO,,,-44.0,-448.6,,,0,,23063.9,mcr_block_ir_channel
+ingress_12,mcr_ingress,10902,trial grid: finish after ECO,,,13.1,0.0,9.6,0,0,,11887.9,mcr_ingress_ir
+ingress_13,mcr_ingress,10902,trial grid: finish after ECO,,,10.0,0.0,9.9,0,0,,11887.9,mcr_ingress_ir
+ingress_14,mcr_ingress,10902,trial grid: finish after ECO,,,2.2,0.0,10.1,0,0,,11887.9,mcr_ingress_ir
+ingress_15,mcr_ingress,10902,trial grid: finish after ECO,,,6.2,0.0,10.1,0,0,,11887.9,mcr_ingress_ir
+ingress_16,mcr_ingress,10902,trial grid: finish after ECO,,,,,,0,0,,11887.9,mcr_ingress_ir
+ingress_17,mcr_ingress,10902,finish after ECO,,,12.5,0.0,10.2,0,0,,11887.9,mcr_ingress_ir

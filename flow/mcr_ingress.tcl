@@ -26,18 +26,6 @@ set vertical_pin_layers {M5}
 set horizontal_pin_layers {M4 M6}
 set scan_pin_layer M3
 
-# power
-# Each staging register file draws about 15 mA. The offset centres five
-# 0.312 um pairs on each 8.36 um file, so that its M4 bars reach a strap
-# 0.2 um from their middle.
-set core_strap_pitch 4.32
-set macro_strap_pitch 1.8
-set macro_strap_width 0.312
-set macro_strap_offset 0.388
-set macro_grid_halo {1.08 0.54 1.08 0.54}
-set channel_strap_reach 1.5
-set channel_strap_width 0.12
-
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -110,7 +110,7 @@ that via first and the second pdngen pass took it by name. Channel-end pairs
 height, a via that the cut-off pair at the group table's east edge had
 made. At 0.12 um (ingress_17) the stacks take the core straps' vias, with
 M4 24 nm tall, as in ingress_10. The macro pairs keep the tall enclosure,
-which lies on the macro's own bar. Ingress_17 is the build's flow.
+which lies on the macro's own bar.
 
 Passing bus
 -----------
@@ -149,13 +149,27 @@ record: wire_length_um                                 255,300 um against 241,67
 goals: die_area_um2 (open)                             the outline, unchanged at 13,064 um2
 =====================================================  =======================================================
 
-Both ir rows are taken out of ``signoff/pending``. The project's route check
-also fails on the stale row ``flow.mcr_ingress.route_drc``, and the flow's
-feedthrough figures in ``signoff/pending`` are those of ingress_10.
+The project's route check also fails on the stale row
+``flow.mcr_ingress.route_drc``.
+
+Not taken into the build
+------------------------
+
+The unit was built once on ingress_17 (run top_54, with the last repair of
+run top_53). The new pairs add no supply pins, and the M6 straps, the pins
+and the outline are unchanged, and the view's clock latency is 4 ps shorter,
+but the partition's abstract differs in its M5 obstructions. The top's
+placement and clock tree came out differently, the first balance ended 80 ps
+earlier than in top_53, and the last repair left the flow at -49.6 ps of
+setup (``u_pb_stage2`` to ``pb_out``, launched 140 ps after the output
+budget's reference register) with the port registers 57.6 ps apart at FF.
+Why the top moved this far was not traced. The build keeps ingress_10, and
+ingress_17's scripts are kept as ``runs/mcr_ingress_ir.patch`` (``git apply``
+on the flow). The ingress's ir rows and the V5 row stay in
+``signoff/pending`` with ingress_17's figures beside ingress_10's.
 
 Not checked
 -----------
 
-The unit was not rebuilt on the new ingress, so flat timing and the top's IR
-drop with this partition are not measured. The new pairs add no supply pins,
-and the M6 straps and the outline are unchanged.
+Flat timing and the top's IR drop with this partition were not measured,
+and no sign-off run was made on top_54.

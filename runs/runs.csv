@@ -94,4 +94,5 @@ ingress_13,mcr_ingress,10902,trial grid: finish after ECO,,,10.0,0.0,9.9,0,0,,11
 ingress_14,mcr_ingress,10902,trial grid: finish after ECO,,,2.2,0.0,10.1,0,0,,11887.9,mcr_ingress_ir
 ingress_15,mcr_ingress,10902,trial grid: finish after ECO,,,6.2,0.0,10.1,0,0,,11887.9,mcr_ingress_ir
 ingress_16,mcr_ingress,10902,trial grid: finish after ECO,,,,,,0,0,,11887.9,mcr_ingress_ir
-ingress_17,mcr_ingress,10902,finish after ECO,,,12.5,0.0,10.2,0,0,,11887.9,mcr_ingress_ir
+ingress_17,mcr_ingress,10902,trial grid: finish after ECO,,,12.5,0.0,10.2,0,0,,11887.9,mcr_ingress_ir
+top_54,mcr_top,5272,trial on ingress_17: finish after ECO,20103,,-49.6,-13218.7,5.1,0,0,2429.2,154227.7,mcr_ingress_ir

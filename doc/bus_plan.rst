@@ -36,9 +36,9 @@ written from.
 ============ =========== ========
 level        run         commit
 ============ =========== ========
-mcr_top      top_45      fd62b28
-mcr_ingress  ingress_10  fd62b28
-mcr_block    block_11    fd62b28
+mcr_top      top_53      624011e
+mcr_ingress  ingress_10  624011e
+mcr_block    block_11    624011e
 ============ =========== ========
 
 Placement
@@ -133,18 +133,18 @@ block, and the stretch to block 0 is part of the stretch to block 3).
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 segment                       nets    M1      M2      M3      M4      M5      M6      M7
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
-pb_in to u_pb_stage1          2865    0       1115    684     5370    4091    5801    6329
-u_pb_stage1 to u_pb_stage2    2938    0       2144    12165   8629    7606    3788    1853
-u_pb_stage2 to pb_out         2305    0       1823    1240    2162    3863    2735    5532
-u_ingress e0 to u_db_station  1478    0       27603   3230    54465   1792    10759   147
-u_db_station to u_block0 e2   1895    0       6992    4931    23017   7457    23615   11342
-u_db_station to u_block1 e2   2504    0       17330   6531    66367   12608   66932   17525
-u_db_station to u_block2 e2   3109    0       27345   7562    95220   16364   91236   21106
-u_db_station to u_block3 e2   3703    0       33266   8225    122227  19220   118394  25593
+pb_in to u_pb_stage1          2865    0       1117    684     5366    4091    5804    6329
+u_pb_stage1 to u_pb_stage2    2938    0       2144    12164   8630    7606    3788    1853
+u_pb_stage2 to pb_out         2305    0       1826    1240    2163    3866    2731    5530
+u_ingress e0 to u_db_station  1478    0       27589   3235    54481   1793    10756   147
+u_db_station to u_block0 e2   1895    0       7011    4945    23014   7465    23627   11333
+u_db_station to u_block1 e2   2507    0       17329   6537    66375   12613   66859   17487
+u_db_station to u_block2 e2   3113    0       27309   7568    95288   16383   91228   21054
+u_db_station to u_block3 e2   3709    0       33376   8256    122320  19253   118218  25529
 u_block0 c0 to u_cr_station   2       0       21      10      4       4       0       0
-u_block1 c0 to u_cr_station   3       0       106     17      45      62      39      17
+u_block1 c0 to u_cr_station   3       0       107     17      44      62      39      17
 u_block2 c0 to u_cr_station   4       0       197     11      30      7       120     55
-u_block3 c0 to u_cr_station   5       0       2       4       85      8       416     88
+u_block3 c0 to u_cr_station   6       0       0       4       117     13      387     82
 u_cr_station to u_ingress c2  13      0       207     20      188     21      239     3
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 
@@ -181,19 +181,19 @@ of rules, which serves both corners.
 ============================= ========= ======== ========
 segment                       setup SS  hold SS  hold FF
 ============================= ========= ======== ========
-pb_in to u_pb_stage1          -5.7      24.4     21.3
-u_pb_stage1 to u_pb_stage2    15.7      138.1    30.1
-u_pb_stage2 to pb_out         55.2      41.0     66.4
-u_ingress e0 to u_db_station  17.5      101.3    48.6
-u_db_station to u_block0 e2   240.7     34.9     14.1
-u_db_station to u_block1 e2   174.9     109.4    55.2
-u_db_station to u_block2 e2   84.1      177.5    129.4
-u_db_station to u_block3 e2   -11.3     245.4    145.4
-u_block0 c0 to u_cr_station   280.6     119.6    63.7
-u_block1 c0 to u_cr_station   108.3     306.7    196.6
-u_block2 c0 to u_cr_station   73.5      345.2    229.8
-u_block3 c0 to u_cr_station   7.5       374.7    250.4
-u_cr_station to u_ingress c2  203.4     146.5    82.5
+pb_in to u_pb_stage1          2.0       24.6     21.4
+u_pb_stage1 to u_pb_stage2    19.5      134.4    26.9
+u_pb_stage2 to pb_out         51.6      44.2     69.2
+u_ingress e0 to u_db_station  17.1      101.4    48.6
+u_db_station to u_block0 e2   241.1     34.8     14.1
+u_db_station to u_block1 e2   175.6     109.3    56.5
+u_db_station to u_block2 e2   106.6     175.4    129.4
+u_db_station to u_block3 e2   6.7       245.8    145.8
+u_block0 c0 to u_cr_station   279.4     120.7    64.4
+u_block1 c0 to u_cr_station   107.0     307.8    197.3
+u_block2 c0 to u_cr_station   73.9      345.1    229.5
+u_block3 c0 to u_cr_station   10.8      382.1    256.6
+u_cr_station to u_ingress c2  203.6     148.2    83.5
 ============================= ========= ======== ========
 
 A negative figure is a miss that ``signoff/pending`` lists under

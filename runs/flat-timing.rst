@@ -45,3 +45,23 @@ first passing-bus segment misses by 5.7 ps flat where the top's own timing,
 with the ingress's view, meets it. The segments of both buses at SS and FF
 are in the bus plan. These stand in ``signoff/pending`` as
 ``flat.mcr_top.setup/func/SS``.
+
+On top_53
+---------
+
+With the last repair of the run record Top last repair (layouts block_11,
+ingress_10 and top_53, ``make flat-timing`` in a working tree of commit
+25d0ac2), every check is met::
+
+    mode   corner  check  worst ps  total ps  failing  unconstrained  state
+    func   SS      setup  2.0       0.0       0        0              met
+    func   SS      hold   16.9      0.0       0        0              met
+    shift  SS      setup  3722.9    0.0       0        0              met
+    shift  SS      hold   16.9      0.0       0        0              met
+    func   FF      hold   5.2       0.0       0        0              met
+    shift  FF      hold   5.2       0.0       0        0              met
+
+Inside the partitions the worst setup at SS is 2.2 ps in ``u_ingress`` and
+6.7 ps in ``u_block3`` (was -11.3 ps). Flat timing reads the router's
+extraction, so it does not show the -7.9 ps of hold on ``axi_rst_n`` that
+sign-off's extraction gives at FF.

@@ -43,10 +43,10 @@ mcr_top,core_area_um2,154059
 mcr_top,die_area_um2,154228
 mcr_top,excepted_endpoints,0
 mcr_top,exceptions,2
-mcr_top,hold_slack_ns,-0.008093
+mcr_top,hold_slack_ns,-0.007873
 mcr_top,period_ns,0.64
 mcr_top,power_mw,1177.55
-mcr_top,setup_slack_ns,-0.01686
+mcr_top,setup_slack_ns,0.001842
 mcr_top,synth_cells,5267
 mcr_top,timed_endpoints,21108
 mcr_top,wire_length_um,659268

@@ -101,3 +101,38 @@ It still loads each partition at its centre line (run records Top IR drop by
 segment and Top IR drop with the partitions fed at their crossings). Setup,
 hold, port skew and the three slews read as on top_41. The top is timed by
 the partitions' views, and flat timing reads -18.8 ps at SS on 7 endpoints.
+
+Top after release 1.0
+---------------------
+
+Run top_53 takes the last repair of the run record Top last repair (commit
+25d0ac2) and was judged by the command's whole run in a working tree of that
+commit, with the partitions of the release. The verdicts below are from
+before the stale rows and the recorded figures were brought up to date::
+
+    FAIL  electrical   13 of 15 items passed, 586 s
+            fail pending/slew/func/SS: nothing fails under the pending row mcr_top:electrical:slew/func/SS: remove the row
+    FAIL  slack        34 of 37 items passed, 587 s
+            fail pending/setup/func/SS: nothing fails under the pending row mcr_top:slack:setup/func/SS: remove the row
+            fail hold/func/FF: -0.007873 ns (at least 0), axi_rst_n to u_axi_bridge.u_core.reset_n$_DFF_P_/D; 1 of 7838 endpoints miss [open: ...]
+    FAIL  clocks       14 of 16 items passed, 860 s
+            fail port_skew/func/TT/clk: 0.033545 ns (at most 0.032), u_pb_stage2.data_out[255]$_DFF_P_/CLK at 0.5909, mean 0.5573
+            fail port_skew/func/FF/clk: 0.044721 ns (at most 0.032), u_pb_stage2.data_out[255]$_DFF_P_/CLK at 0.501, mean 0.4562 [open: ...]
+    OPEN  ir           0 of 2 items passed, 1169 s
+            fail drop/VDD: 7.812 % (at most 2), 54.7 mV at u_block3 (612.36, 88.089) [open: tool: ...]
+            fail drop/VSS: 8.5884 % (at most 2), 60.1 mV at u_block0 (147.528, 87.705) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 1302 s
+    PASS  drc          3 of 3 items passed, 1528 s
+    OPEN  levels       0 of 2 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.001842, recorded as -0.01686 (within 0.0128)
+    figures: die_area_um2=1.5423e+05 cell_area_um2=2919.1 power_mw=1177.6 period_ns=0.64 setup_slack_ns=0.001842
+    SIGNOFF FAIL mcr_top (not signed off): 23 passed; failed: slack, clocks, electrical, record; open: ir, levels
+
+Setup now passes (+1.8 ps, was -16.9 ps), and so does every slew. The
+rows of both were removed, the port skew rows were brought to these figures
+with a new row at TT (33.5 ps, against 31.9 ps on top_41), and the slack
+figures were recorded again with ``--only slack,clocks,electrical
+--record``. The remaining hold miss and the port skew are in the run record
+Top last repair. The other checks passed as on top_45. ``make signoff`` was
+not run again on this commit.

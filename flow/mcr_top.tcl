@@ -56,6 +56,7 @@ set pin_buffer_slack 10.0
 set pin_buffer_slew 80.0
 set pin_buffer_reach 40.0
 set eco_max_transition 260
+set setup_uncertainty 19
 set hold_uncertainty 8
 set crossing_hold_margin 15
 set crossing_setup_room 10.0

@@ -98,11 +98,12 @@ read_budgets
 # Sign-off's extraction gives some nets up to 1.46 times the router's
 # capacitance (record top-correlation). Three data pins that read 273 ps here
 # came to 332 ps there, and at FF sign-off's clock reaches the bridge's clk
-# registers 15 ps later. The repair keeps slews under 260 ps, and 15 ps more
-# hold on the crossings from axi_clk into clk where setup has room for it.
-# On all of them the hold cells cost the request paths 29 ps of setup (run
-# top_46). The path from axi_rst_n to the bridge's reset_n keeps too little
-# setup for the margin to be met (record top-last-repair).
+# registers 15 ps later. The repair keeps slews under 260 ps. On the
+# crossings from axi_clk into clk where setup has room, it takes the clk
+# registers 15 ps later, as sign-off does: 15 ps more hold and 15 ps less
+# setup uncertainty. Sign-off read 31.3 ps of setup into the bridge's reset_n
+# where the flow read 12.7 ps (run top_53). On every crossing the hold cells
+# cost the request paths 29 ps of setup (run top_46).
 set_max_transition $eco_max_transition [current_design]
 set crossing_clocks {}
 foreach path [find_timing_paths -path_delay min -corner ff -from [get_clocks axi_clk] -to [get_clocks clk] \
@@ -114,6 +115,7 @@ foreach path [find_timing_paths -path_delay min -corner ff -from [get_clocks axi
 puts "crossings into clk with more hold margin: [llength $crossing_clocks]"
 if {[llength $crossing_clocks]} {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] $crossing_clocks
+  set_clock_uncertainty -setup [expr {$setup_uncertainty - $crossing_hold_margin}] $crossing_clocks
 }
 repair_routed 5 5
 

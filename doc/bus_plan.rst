@@ -36,9 +36,9 @@ written from.
 ============ =========== ========
 level        run         commit
 ============ =========== ========
-mcr_top      top_53      624011e
-mcr_ingress  ingress_10  624011e
-mcr_block    block_11    624011e
+mcr_top      top_55      3251097
+mcr_ingress  ingress_10  3251097
+mcr_block    block_11    3251097
 ============ =========== ========
 
 Placement
@@ -137,10 +137,10 @@ pb_in to u_pb_stage1          2865    0       1117    684     5366    4091    58
 u_pb_stage1 to u_pb_stage2    2938    0       2144    12164   8630    7606    3788    1853
 u_pb_stage2 to pb_out         2305    0       1826    1240    2163    3866    2731    5530
 u_ingress e0 to u_db_station  1478    0       27589   3235    54481   1793    10756   147
-u_db_station to u_block0 e2   1895    0       7011    4945    23014   7465    23627   11333
-u_db_station to u_block1 e2   2507    0       17329   6537    66375   12613   66859   17487
-u_db_station to u_block2 e2   3113    0       27309   7568    95288   16383   91228   21054
-u_db_station to u_block3 e2   3709    0       33376   8256    122320  19253   118218  25529
+u_db_station to u_block0 e2   1895    0       7011    4945    23014   7465    23628   11333
+u_db_station to u_block1 e2   2507    0       17330   6537    66375   12613   66859   17487
+u_db_station to u_block2 e2   3113    0       27309   7568    95289   16383   91228   21054
+u_db_station to u_block3 e2   3709    0       33376   8256    122320  19253   118217  25529
 u_block0 c0 to u_cr_station   2       0       21      10      4       4       0       0
 u_block1 c0 to u_cr_station   3       0       107     17      44      62      39      17
 u_block2 c0 to u_cr_station   4       0       197     11      30      7       120     55

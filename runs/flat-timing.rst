@@ -65,3 +65,10 @@ Inside the partitions the worst setup at SS is 2.2 ps in ``u_ingress`` and
 6.7 ps in ``u_block3`` (was -11.3 ps). Flat timing reads the router's
 extraction, so it does not show the -7.9 ps of hold on ``axi_rst_n`` that
 sign-off's extraction gives at FF.
+
+In run top_55 the last repair times the crossings from axi_clk into clk with
+sign-off's later clock, so that hold on ``axi_rst_n`` into the bridge's
+``reset_n`` is met in sign-off (+2.0 ps, with +9.7 ps of setup). Flat
+timing keeps the full uncertainty on the router's extraction and reads that
+path 8.4 ps short at SS in ``func``, its one failing endpoint. Every other
+check is as on top_53.

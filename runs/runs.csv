@@ -96,3 +96,4 @@ ingress_15,mcr_ingress,10902,trial grid: finish after ECO,,,6.2,0.0,10.1,0,0,,11
 ingress_16,mcr_ingress,10902,trial grid: finish after ECO,,,,,,0,0,,11887.9,mcr_ingress_ir
 ingress_17,mcr_ingress,10902,trial grid: finish after ECO,,,12.5,0.0,10.2,0,0,,11887.9,mcr_ingress_ir
 top_54,mcr_top,5272,trial on ingress_17: finish after ECO,20103,,-49.6,-13218.7,5.1,0,0,2429.2,154227.7,mcr_ingress_ir
+top_55,mcr_top,5272,finish after ECO,22300,,-8.4,-8.4,5.2,0,0,2919.1,154227.7,signoff

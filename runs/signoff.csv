@@ -43,7 +43,7 @@ mcr_top,core_area_um2,154059
 mcr_top,die_area_um2,154228
 mcr_top,excepted_endpoints,0
 mcr_top,exceptions,2
-mcr_top,hold_slack_ns,-0.007873
+mcr_top,hold_slack_ns,0.001971
 mcr_top,period_ns,0.64
 mcr_top,power_mw,1177.55
 mcr_top,setup_slack_ns,0.001842

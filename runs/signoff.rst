@@ -136,3 +136,22 @@ figures were recorded again with ``--only slack,clocks,electrical
 --record``. The remaining hold miss and the port skew are in the run record
 Top last repair. The other checks passed as on top_45. ``make signoff`` was
 not run again on this commit.
+
+Run top_55 changes only the last repair's uncertainty on the crossings from
+axi_clk into clk (run record Top last repair). Sign-off's run with
+``--only slack,clocks,electrical`` on it passes slack and electrical, with
++1.8 ps of setup and +2.0 ps of hold, and the figures were recorded again::
+
+    FAIL  slack        36 of 38 items passed, 219 s
+            fail pending/hold/func/FF: nothing fails under the pending row mcr_top:slack:hold/func/FF: remove the row
+            fail pending/hold/shift/FF: nothing fails under the pending row mcr_top:slack:hold/shift/FF: remove the row
+    PASS  electrical   13 of 13 items passed, 219 s
+    OPEN  clocks       14 of 16 items passed, 396 s
+            fail port_skew/func/TT/clk: 0.033544 ns (at most 0.032), u_pb_stage2.data_out[255]$_DFF_P_/CLK at 0.5909, mean 0.5573 [open: ...]
+            fail port_skew/func/FF/clk: 0.044721 ns (at most 0.032), u_pb_stage2.data_out[255]$_DFF_P_/CLK at 0.501, mean 0.4562 [open: ...]
+    figures: period_ns=0.64 setup_slack_ns=0.001842 hold_slack_ns=0.001971
+
+The hold rows were removed. No whole run was made on top_55. Its layout
+differs from top_53's in 9 added, 10 removed and 45 moved or resized cells
+of the last repair, so the other checks stand on top_53's whole run and were
+not run again on top_55.

@@ -57,6 +57,17 @@ hold cells cost about twice their FF delay at SS. Sign-off still reads
 -7.9 ps there. The window is narrow because the 27-stage BUFx4 chain that
 delays axi_clk speeds up from SS to FF by more than the clk trunk does.
 
+Sign-off's run on top_53 also gave that path 31.3 ps of setup at SS, where
+the flow read 12.7 ps: its extraction puts the bridge's clk registers later
+at both corners. In top_55 the last repair therefore takes those registers
+15 ps later for setup too, by 15 ps less setup uncertainty beside the 15 ps
+more hold uncertainty. The hold cells then fit, and sign-off reads +9.7 ps of
+setup and +2.0 ps of hold on ``reset_n``. The last repair changed 64 cells
+against top_53. The
+flow's own final report and flat timing, which keep the full uncertainty on
+the router's extraction, now read -8.4 ps of setup on that path, and both
+are listed in ``signoff/pending``.
+
 Port skew at FF
 ---------------
 
@@ -92,7 +103,7 @@ Runs
 
 Flow figures are the finish stage's. Sign-off figures come from
 ``--only slack,clocks,electrical``, and for top_53 from the whole run
-(``runs/signoff.rst``).
+(run record Whole sign-off runs).
 
 =======  ==========================================  ==========  ==========  ============  =============  ========
 Run      Change                                      Flow setup  Flow hold   Sign-off      Sign-off hold  Port skew
@@ -112,8 +123,9 @@ top_51   scan enable tree repaired apart, margin     +6.5        +5.2        +1.
          where setup has 10 ps
 top_52   top_51 and 60 um segments on wires over     stopped     stopped     not run       not run        not run
          200 um before the balance
-top_53   top_51 on the final scripts                 +6.5        +5.2        see           see            see
-                                                                             signoff.rst   signoff.rst    signoff.rst
+top_53   top_51 on the final scripts                 +6.5        +5.2        +1.8          -7.9           44.7
+top_55   top_53 with the crossings' setup            -8.4        +5.2        +1.8          +2.0           44.7
+         uncertainty 15 ps lower
 =======  ==========================================  ==========  ==========  ============  =============  ========
 
 In top_47 and top_51 sign-off passed the electrical check except the scan
@@ -126,8 +138,9 @@ not show the ``reset_n`` miss that sign-off's extraction gives.
 Not done
 --------
 
-The remaining ``reset_n`` hold and the port skew both come from clock
-branches whose share of wire differs from the rest. A delay chain for axi_clk
+The port skew comes from a clock branch whose share of wire differs from
+the rest, and the ``reset_n`` crossing holds only because the last repair
+allows for sign-off's extraction. A delay chain for axi_clk
 that is built like the clk trunk, and a balance that counts the FF corner,
 were not tried past the runs above. The last repair still times on the
 router's extraction.

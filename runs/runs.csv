@@ -97,3 +97,11 @@ ingress_16,mcr_ingress,10902,trial grid: finish after ECO,,,,,,0,0,,11887.9,mcr_
 ingress_17,mcr_ingress,10902,trial grid: finish after ECO,,,12.5,0.0,10.2,0,0,,11887.9,mcr_ingress_ir
 top_54,mcr_top,5272,trial on ingress_17: finish after ECO,20103,,-49.6,-13218.7,5.1,0,0,2429.2,154227.7,mcr_ingress_ir
 top_55,mcr_top,5272,finish after ECO,22300,,-8.4,-8.4,5.2,0,0,2919.1,154227.7,signoff
+top_56,mcr_top,5272,trial clock wires cut at 60 um in the last repair,22305,,-7.0,-7.0,5.1,0,0,2927.3,154227.7,top-clock-structure
+top_57,mcr_top,5272,trial clock wires cut at 100 um in the last repair,22310,,-7.4,-7.4,5.1,0,0,2925.7,154227.7,top-clock-structure
+top_58,mcr_top,5272,trial clock root between the passing-bus stages,19481,,-57.8,-2983.4,5.1,0,0,2377.2,154227.7,top-clock-structure
+top_59,mcr_top,5272,trial both clocks through the middle root,19451,,-96.2,-4189.7,5.1,0,0,2500.2,154227.7,top-clock-structure
+top_60,mcr_top,5272,trial full setup repair before the last repair: stopped at extraction,,,,,,,,,154227.7,top-clock-structure
+top_61,mcr_top,5272,trial top_58 with pin buffers at partition outputs only,19293,,-32.4,-1118.6,5.1,0,0,2332.8,154227.7,top-clock-structure
+top_62,mcr_top,5272,trial top_58 without pin buffers,19077,,-28.7,-1085.6,4.7,0,0,2306.5,154227.7,top-clock-structure
+top_63,mcr_top,5272,trial top_61 with 100 um wire limit at the tree stage,20880,,-100.3,-9452.1,5.2,0,0,2372.9,154227.7,top-clock-structure

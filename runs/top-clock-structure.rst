@@ -101,3 +101,90 @@ The build keeps top_41. A structure that beats it needs the balance held at
 the partitions' port-register mean at SS and FF, delay at the taps in wire
 and BUFx16f rather than BUFx4, and shorter partition trees, since those set
 the floor of the derate. None of these was run.
+
+Root between the passing-bus stages (top_58 to top_60)
+-------------------------------------------------------
+
+Port skew at FF stays open in top_55 because the tree builder starts at the
+``clk`` port at x = 211 um, beside ``u_pb_stage1`` (x = 224 um). That side
+is padded with BUFx4 stages, which scale as cells from SS to FF, while
+``u_pb_stage2`` (x = 534 um) is reached over two 144 um wires, which hardly
+scale. The flow's report of the 1,155 port registers on top_55 shows it
+(``final_port_skew.rpt`` and a per-group read of the same arrivals)::
+
+    ss  u_pb_stage1  mean 721.3 ps   u_pb_stage2  mean 727.4 ps
+    ff  u_pb_stage1  mean 431.0 ps   u_pb_stage2  mean 486.4 ps
+
+Three kinds of change were run from the tree stage or the last repair of
+top_55, with the partitions of the build:
+
+=======  ================================================  =============  =============  ==========
+Run      Change                                            Port skew SS   Port skew FF   Flow setup
+                                                           (flow, ps)     (flow, ps)     (ps)
+=======  ================================================  =============  =============  ==========
+top_55   build                                             26.2           38.0           -8.4
+top_56   last repair cuts clock wires over 200 um into     42.0           44.7           -7.0
+         60 um segments
+top_57   the same with 100 um segments                     32.1           41.3           -7.4
+top_58   a two-buffer trunk from the port to a root at     14.2           9.4            -57.8
+         (379, 200) um, the tree built from there
+top_59   top_58 with ``axi_clk`` on a trunk of its own     13.5           9.0            -96.2
+         to the same root
+top_60   top_58 with a full setup repair ahead of the      stopped        stopped        stopped
+         last repair
+=======  ================================================  =============  =============  ==========
+
+Cutting the long wire adds more cell delay than it removes wire delay, so
+``u_pb_stage2`` only ended later. Two further tree-stage tries with the tree
+builder's distance between buffers at 80 and 120 um were stopped after the
+tree stage: at 80 um the balance needed 731 delay stages (359 in top_55) and
+ended at 845 to 881 ps, and at 120 um the 288 um wire stayed.
+
+The root in the middle does what the structure should. The balance needed
+126 delay stages instead of 534, the registers end about 110 ps earlier, and
+the port registers lie within 14.2 ps at SS and 9.4 ps at FF. The crossing
+from block 3 into the bridge gained 12 ps (+23.8 ps against +11.7 ps in
+top_55). Setup was lost elsewhere, on the distribution bus from
+``u_db_station`` into block 3 (-57.8 ps, about 290 endpoints) and on
+``pb_out`` (-43.2 ps). The clocks of these paths moved by less than 16 ps
+against top_55, but their cells came out smaller (the ``pb_out`` driver an
+INVx3 in LVT where top_55 has an INVx6 in SLVT), and the data path to block 3
+took one long stage more (501 ps against 392 ps). The tree stage's repair
+sized them for the estimated clock, and the last repair on the routed
+database changes only a few cells a round. Top_60 put a full setup repair in
+front of the last repair; it only resized (-50.3 ps), and since the flow did
+not route the 1,809 nets that it changed, extraction stopped on them. Top_59
+also lost the bridge's crossings.
+
+Top_58 met setup better than top_55 at the end of its routing stage
+(-7.5 ps against -29.9 ps, before the last repair). The last repair then put
+171 buffers at partition pins (21 in top_55), since many more paths lay
+within 10 ps, and these cost the bus into block 3 up to 50 ps. Three more
+tries followed from top_58:
+
+=======  ================================================  =============  =============  ==========
+Run      Change                                            Port skew SS   Port skew FF   Flow setup
+                                                           (flow, ps)     (flow, ps)     (ps)
+=======  ================================================  =============  =============  ==========
+top_61   top_58, pin buffers at partition outputs only     14.5           9.6            -32.4
+top_62   top_58 without pin buffers                        14.5           9.6            -28.7
+top_63   top_61 with wires over 100 um buffered at the     13.5           10.1           -100.3
+         tree stage
+=======  ================================================  =============  =============  ==========
+
+In top_61 and top_62 the misses are the bus from ``u_db_station`` into
+block 3 alone (-28.7 ps on ``db_data[498]``). The launch and capture clocks
+stand within 4 ps of top_55's, but the bus arrives 77 ps later, with a
+161 ps edge at the block's pin where top_55 has 104 ps, so the block's setup
+arc takes 11 ps more. The routed repair only resizes, and does not take that
+back. Cutting clock wires over 200 um before the routed balance as well
+changed nothing, since this tree has none, and giving late long nets wider
+spacing in the repair on global routes gave a byte-identical layout. Top_63
+moved the misses to ``pb_in`` into ``u_pb_stage1`` (-100.3 ps) and
+``axi_rst_n`` (-63.9 ps).
+
+The build keeps top_55. The root in the middle is the structure to keep for
+port skew, but the layouts built on it have so far lost 29 to 100 ps of
+setup on long crossings that top_55 meets, each run on a different one,
+and no cause common to them was found.
+

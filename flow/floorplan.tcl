@@ -42,6 +42,14 @@ if {[info exists min_core_width] && $core_width < $min_core_width} {
 # The die width is a whole number of sites (0.054 um) and M5 tracks (0.048 um).
 set grid 0.432
 set die_width [expr {ceil(($core_width + 2 * $core_margin) / $grid) * $grid}]
+if {[info exists max_die_area]} {
+  set widest [expr {floor($max_die_area / $die_height / $grid + 1e-6) * $grid}]
+  if {$die_width > $widest} {
+    puts [format "floorplan: die width %.3f um lowered to %.3f um for a die area of at most %.1f um2" \
+      $die_width $widest $max_die_area]
+    set die_width $widest
+  }
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %d, core %.2f x %.2f um" \

@@ -3,12 +3,18 @@ place_passing_bus pbf_in 0
 place_passing_bus pbf_out $die_width
 
 # scan ports, one strip a chain as in the block
+# The west strip's north edge is mostly macros, so its ports stand over the
+# pin channel of the north-west SRAM and over the last staging word, where the
+# west chain's nearest flops lie. Each port then finds a flop of its own.
 set strip [expr {$die_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  place_pin -pin_name "scan_in\[$chain\]" -layer $scan_pin_layer \
-    -location [list [expr {($chain + 0.25) * $strip}] $die_height] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $scan_pin_layer \
-    -location [list [expr {($chain + 0.75) * $strip}] $die_height] -force_to_die_boundary
+set west_channel [expr {$core_margin + $table_width + $pin_channel / 2}]
+set scan_x [dict create \
+  scan_in\[0\] [expr {$core_margin + $table_width + $pin_channel + $staging_width / 2}] \
+  scan_out\[0\] $west_channel \
+  scan_in\[1\] [expr {1.25 * $strip}] \
+  scan_out\[1\] [expr {1.75 * $strip}]]
+dict for {port x} $scan_x {
+  place_pin -pin_name $port -layer $scan_pin_layer -location [list $x $die_height] -force_to_die_boundary
 }
 
 # multicast ingress, in bit order below the passing bus
@@ -19,9 +25,9 @@ set_io_pin_constraint -group -order -pin_names $ingress
 
 # distribution bus, credits and configuration
 # These face the spine, so they stay within its height at the top of the east
-# edge. There are too many for one layer in order, so the pin placer spreads
-# them over M4 and M6 by wire length.
-set spine_bottom [expr {$die_height - $spine_height}]
+# edge, and clear of the east SRAM. There are too many for one layer in order,
+# so the pin placer spreads them over M4 and M6 by wire length.
+set spine_bottom [expr {max($die_height - $spine_height, $east_macro_top)}]
 set spine [ports_named {db_.*} {cr_return.*} {cfg_.*}]
 set_io_pin_constraint -pin_names $spine -region right:$spine_bottom-[expr {$die_height - $core_margin}]
 

@@ -102,6 +102,10 @@ top_57,mcr_top,5272,trial clock wires cut at 100 um in the last repair,22310,,-7
 top_58,mcr_top,5272,trial clock root between the passing-bus stages,19481,,-57.8,-2983.4,5.1,0,0,2377.2,154227.7,top-clock-structure
 top_59,mcr_top,5272,trial both clocks through the middle root,19451,,-96.2,-4189.7,5.1,0,0,2500.2,154227.7,top-clock-structure
 top_60,mcr_top,5272,trial full setup repair before the last repair: stopped at extraction,,,,,,,,,154227.7,top-clock-structure
+ingress_18,mcr_ingress,10902,trial outline and grid: detailed route (ECO stopped in extraction),,,-79.7,-7723.3,,0,1018,,10333.4,mcr_ingress_pass
+ingress_19,mcr_ingress,10902,trial outline and grid: finish after ECO,,,9.5,0.0,9.3,0,3,,10333.4,mcr_ingress_pass
+ingress_20,mcr_ingress,10902,trial outline and grid: finish after ECO,,,,,,0,0,,10333.4,mcr_ingress_pass
+ingress_21,mcr_ingress,10902,finish after ECO,17538,0.680,18.9,0.0,9.0,0,0,2700.6,10333.4,mcr_ingress_pass
 top_61,mcr_top,5272,trial top_58 with pin buffers at partition outputs only,19293,,-32.4,-1118.6,5.1,0,0,2332.8,154227.7,top-clock-structure
 top_62,mcr_top,5272,trial top_58 without pin buffers,19077,,-28.7,-1085.6,4.7,0,0,2306.5,154227.7,top-clock-structure
 top_63,mcr_top,5272,trial top_61 with 100 um wire limit at the tree stage,20880,,-100.3,-9452.1,5.2,0,0,2372.9,154227.7,top-clock-structure

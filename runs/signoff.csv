@@ -21,18 +21,18 @@ mcr_ingress,bench_egress_beats_pct,100
 mcr_ingress,bench_ingress_beats_pct,100
 mcr_ingress,bench_workload_end_ns,587
 mcr_ingress,bench_workload_start_ns,318
-mcr_ingress,cell_area_um2,2711.25
-mcr_ingress,core_area_um2,11887.9
-mcr_ingress,die_area_um2,13063.7
+mcr_ingress,cell_area_um2,2700.61
+mcr_ingress,core_area_um2,10333.4
+mcr_ingress,die_area_um2,11477.4
 mcr_ingress,excepted_endpoints,0
 mcr_ingress,exceptions,2
-mcr_ingress,hold_slack_ns,0.009714
+mcr_ingress,hold_slack_ns,0.009001
 mcr_ingress,period_ns,0.64
-mcr_ingress,power_mw,136.993
-mcr_ingress,setup_slack_ns,0.015333
+mcr_ingress,power_mw,136.909
+mcr_ingress,setup_slack_ns,0.018926
 mcr_ingress,synth_cells,10890
 mcr_ingress,timed_endpoints,19616
-mcr_ingress,wire_length_um,241669
+mcr_ingress,wire_length_um,246288
 mcr_top,bench_cycles,1308
 mcr_top,bench_egress_beats_pct,100
 mcr_top,bench_ingress_beats_pct,100

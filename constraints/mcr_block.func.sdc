@@ -34,38 +34,49 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# late and early references
+# A session of one corner counts both bounds from the register nearest its
+# own mean arrival. With SS and FF loaded together the flow names the SS
+# register for the late bounds and the FF register for the early ones.
+set core_late $core
+set core_early $core
+if {[info exists ::budget_reference] && [dict size $::budget_reference]} {
+    set core_late [dict get $::budget_reference clk max]
+    set core_early [dict get $::budget_reference clk min]
+}
+
 # distribution bus and reset from the spine
 set spine_in [get_ports {db_* rst_n}]
-set_input_delay {*}$core -max 448 $spine_in
-set_input_delay {*}$core -min 0 $spine_in
+set_input_delay {*}$core_late -max 448 $spine_in
+set_input_delay {*}$core_early -min 0 $spine_in
 
 # credit return to the spine
-set_output_delay {*}$core -max 416 [get_ports cr_return]
-set_output_delay {*}$core -min 0 [get_ports cr_return]
+set_output_delay {*}$core_late -max 416 [get_ports cr_return]
+set_output_delay {*}$core_early -min 0 [get_ports cr_return]
 
 # configuration bus
 set config_in [get_ports -filter "direction == input" cfg_*]
 set config_out [get_ports -filter "direction == output" cfg_*]
-set_input_delay {*}$core -max 448 $config_in
-set_input_delay {*}$core -min 0 $config_in
-set_output_delay {*}$core -max 416 $config_out
-set_output_delay {*}$core -min 0 $config_out
+set_input_delay {*}$core_late -max 448 $config_in
+set_input_delay {*}$core_early -min 0 $config_in
+set_output_delay {*}$core_late -max 416 $config_out
+set_output_delay {*}$core_early -min 0 $config_out
 
 # egress
-set_input_delay {*}$core -max 416 [get_ports egr_link_ready*]
-set_input_delay {*}$core -min 0 [get_ports egr_link_ready*]
+set_input_delay {*}$core_late -max 416 [get_ports egr_link_ready*]
+set_input_delay {*}$core_early -min 0 [get_ports egr_link_ready*]
 set egress_out [get_ports -filter "direction == output" egr_*]
-set_output_delay {*}$core -max 384 $egress_out
-set_output_delay {*}$core -min 0 $egress_out
+set_output_delay {*}$core_late -max 384 $egress_out
+set_output_delay {*}$core_early -min 0 $egress_out
 
 # passing bus feedthrough, 125 ps left inside the block
-set_input_delay {*}$core -max 248 [get_ports pbf_in*]
-set_input_delay {*}$core -min 0 [get_ports pbf_in*]
-set_output_delay {*}$core -max 248 [get_ports pbf_out*]
-set_output_delay {*}$core -min 0 [get_ports pbf_out*]
+set_input_delay {*}$core_late -max 248 [get_ports pbf_in*]
+set_input_delay {*}$core_early -min 0 [get_ports pbf_in*]
+set_output_delay {*}$core_late -max 248 [get_ports pbf_out*]
+set_output_delay {*}$core_early -min 0 [get_ports pbf_out*]
 
 # scan
-set_input_delay {*}$core -max 320 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 320 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_late -max 320 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_early -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_late -max 320 [get_ports scan_out*]
+set_output_delay {*}$core_early -min 0 [get_ports scan_out*]

@@ -15,6 +15,9 @@ report_clock_latency -digits 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+if {$budget_per_corner} {
+  read_budgets
+}
 report_stage
 
 # repair

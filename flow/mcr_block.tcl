@@ -23,6 +23,15 @@ set vertical_pin_layers {M5}
 set horizontal_pin_layers {M4 M6}
 set scan_pin_layer M3
 
+# power
+set pin_strap_offset 2.049
+set macro_strap_pitch 1.8
+set channel_strap_reach 1.5
+set channel_strap_south_reach 0
+set channel_strap_width 0.312
+set channel_strap_north_width 0.216
+set open_core_strap_pitch 2.7
+
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -33,6 +42,11 @@ set max_routing_layer M6
 
 # placement
 set place_density 0.70
+
+# repair
+set budget_per_corner 1
+set rebalance_hold 1
+set routed_hold_margin 8
 
 # scan
 set scan_chains 4

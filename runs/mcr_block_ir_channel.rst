@@ -81,6 +81,24 @@ block_29   block_28 with 0.216 um channel pairs       not run           -28.3 / 
            everywhere                                                   in the flow
 block_30   block_28 with 0.216 um core straps         not run           -44.0 / -448.6 ps    not run  0
                                                                         in the flow
+block_31   block_28 with the budgets counted from     not run           -58.4 / -195.0 ps    not run  0
+           each corner's own reference register                         in the flow
+block_32   block_31 with a pair at every row end in   0.487% / 0.487%   -18.8 / -170.4 ps    3.8 ps   0
+           the south half
+block_33   block_28 rebuilt, one shared reference     not run           +0.5 / 0 ps in the   not run  0
+                                                                        flow
+block_34   block_32's routes, surplus hold cells      not run           -13.3 / -49.9 ps     not run  0
+           taken out before and after the repair                        in the flow
+block_35   block_34, paths within 15 ps of the        not run           -7.1 / -54.3 ps      not run  0
+           margin, two passes after the repair                          in the flow
+block_36   block_35 rebuilt with a last pass at an    not run           -7.7 / -51.1 ps      not run  0
+           8 ps hold floor                                              in the flow
+block_37   block_36's routes, 8 ps hold margin in     0.49% / 0.487%    -0.3 / -0.5 ps       0.9 ps   0
+           the ECO stage
+block_38   block_37 with LVT twins and pads on the    not run           +0.2 / 0 ps in the   not run  0
+           inputs short of hold                                         flow
+block_39   block_38 with SLVT registers on the late   0.490% / 0.487%   +1.3 / 0 ps          7.4 ps   0
+           inputs
 =========  =========================================  ================  ===================  =======  ======
 
 Block_13 used a width that the kit's M5 width table does not allow, and its
@@ -177,19 +195,14 @@ the two top rows of the south channel between ``u_buffer_bank1_word6`` and
 channel end gets no pair of its own, and the rows lie 2.7 um from both M6
 straps since they were moved. Block_27 failed in the same way on VSS, at a
 row of hold and leaf buffers beside the core pair in the north channel
-between ``u_buffer_bank0_word6`` and ``word7`` (4.27 mV). The picture
-shows block_28 at 78 to 103 um in x and 40 to 60 um in y, with that channel, its core pair at its west end, its end pair at
-the east end and the open core pairs above it.
-
-.. image:: mcr_block_ir_channel.png
-   :width: 500
+between ``u_buffer_bank0_word6`` and ``word7`` (4.27 mV).
 
 A pass needs a stack of lower resistance under the core pairs that cross the
 channels, or an end pair at every channel end, and setup margin on the
 ``db_data`` inputs that the grid alone does not give. Wider core straps
 (block_30), 0.216 um pairs in every channel (block_29) and 0.312 um pairs at
 every north channel end with the straps moved (block_22) each lost 28 to
-45 ps there. The build keeps block_11, whose grid is in the
+45 ps there. The build then kept block_11, whose grid was in the
 flow scripts. Block_16's scripts are kept as
 ``runs/mcr_block_ir_channel.patch`` and block_28's as
 ``runs/mcr_block_ir_block28.patch``, each for ``git apply`` on the flow. The same two causes were found at the
@@ -197,9 +210,107 @@ ingress's staging register files (10.6 mW each, 11.8 mV) and at
 ``clkbuf_leaf_29_clk``, 3.5 um from its channel's one strap. The ingress was
 not changed.
 
+South channel ends and the bus inputs
+-------------------------------------
+
+Block_31 to block_39 keep block_28's grid, now in the flow scripts, and add
+the setting ``channel_strap_south_reach``. Set to 0 um, it gives every row
+end in the south half a pair of its own, whatever core pair lies near. That
+adds the two pairs that block_28 left out, at the west end of the channel
+between ``u_buffer_bank1_word6`` and ``word7`` and at the east end of the one
+between ``word4`` and ``word5``. The leaf buffers at the first of them fell
+from 4.49 mV to 1.96 mV, and block_32's whole drop came to 0.487% on both
+rails (``--only ir``)::
+
+    pass drop/VDD: 0.48743 % (at most 0.5), 3.41 mV at u_buffer_bank0_word3.u_macro (48.7, 151.824)
+    pass drop/VSS: 0.48743 % (at most 0.5), 3.41 mV at u_buffer_bank0_word8.u_macro (107.78, 151.44)
+
+The worst points are now the north register files and the leaf buffers at
+the top of the north channel between ``u_buffer_bank0_word4`` and ``word5``
+(3.40 mV at ``clkbuf_leaf_268_clk`` in block_32, 3.43 mV in block_37). The
+picture shows block_39 at 55 to 80 um in x and 150.5 to 170.5 um in y, with
+that channel and its pairs, the two register files beside it with their own
+pairs, and the M6 straps. It was drawn from block_39's final DEF by
+OpenROAD's ``save_image``, with the signal nets hidden.
+
+.. image:: mcr_block_ir_channel.png
+   :width: 500
+
+The flow's constraints now count the late port budgets from the register
+nearest the SS mean and the early ones from the register nearest the FF mean
+(``budget_per_corner``), as the top's last repair does. The shared register
+lay within 1 ps of both means at every stage of block_31, so the change moves
+the flow's reference little. It does bring the flow's timing of the bus
+inputs within 2 ps of sign-off's, where the shared register of block_11 read
+hold 4.8 ps better than sign-off:
+
+=========  ===================  ===================  ==================  ===============
+Run        SS reference, late   FF reference, early  Worst setup         Worst hold, FF
+           (flow / sign-off)    (flow / sign-off)    (flow / sign-off)   (flow /
+                                                                         sign-off)
+=========  ===================  ===================  ==================  ===============
+block_11   281.1 / 279.0 ps     147.3 / 144.5 ps     +1.6 / +5.1 ps      9.4 / 4.6 ps
+block_32   266.9 / 268.8 ps     135.6 / 138.7 ps     -18.4 / -18.8 ps    3.2 / 3.8 ps
+block_37   269.1 / 269.1 ps     136.3 / 137.2 ps     +0.6 / -0.3 ps      2.6 / 0.9 ps
+=========  ===================  ===================  ==================  ===============
+
+The 26 ps between the inputs' reference and the bus registers' clock at FF
+is the reference's early arrival against the registers' late arrival, and
+sign-off reads it too (138.7 against 163.2 ps in block_32). The hold cells
+that it calls for are real. Those on the late paths are not: sign-off read
+17 to 36 ps of hold at FF on block_32's twelve worst setup paths, such as
+``db_data[178]`` (-18.8 ps of setup, 35.9 ps of hold, three hold cells).
+They were placed on estimated wires before routing.
+
+The ECO stage therefore takes surplus hold cells out (``rebalance_hold``). On
+the extracted routes, a hold cell with one load on a path within 10 ps of the
+setup margin goes, longest delay first, while every corner keeps the hold
+margin and 1 ps without it, and its nets are routed again before and after
+the repair. With the 12 ps margin, a few inputs still missed setup with 15 to
+24 ps of hold at FF, where no cell fits (block_34 to block_36, and -7.9 ps
+for a first version with a 3 ps guard in block_34's folder). The block's
+routed repair now keeps 8 ps of hold (``routed_hold_margin``). With the
+flow within 2 ps of sign-off that keeps 6 ps at sign-off, more than the
+12 ps margin kept with the shared register (4.6 ps on block_11, 5.1 ps on
+block_28). Block_37 then met setup in the flow and missed it at sign-off by
+0.3 ps on two inputs, with 0.9 ps of hold left on ``db_data[86]``.
+Block_38 moves the SLVT cells of inputs short of hold to their LVT twins
+and pads those with 25 ps of setup with an SLVT ``BUFx2``. Block_39 gives
+the registers of the last late inputs their SLVT twins (20 of them), whose
+setup time at SS is about 4 ps shorter, where hold keeps the margin.
+
+The whole sign-off run on block_39 passes the drop on both rails, setup and
+hold in both modes at every corner, routing, DRC, LVS, clocks and every other
+check. Its verdict is FAIL only on the two pending rows of the drop, which
+nothing failed under any more and which are now removed::
+
+    pass drop/VDD: 0.49 % (at most 0.5), 3.43 mV at clkbuf_leaf_268_clk (66.42, 166.59)
+    pass drop/VSS: 0.48743 % (at most 0.5), 3.41 mV at u_buffer_bank0_word8.u_macro (107.78, 151.44)
+    setup/func/SS: +1.3 ps at db_data[51]; hold/func/FF: +7.4 ps at db_data[203]
+    fail pending/drop/VDD: nothing fails under the pending row mcr_block:ir:drop/VDD: remove the row
+
+The floorplan check passes (138 checks). The flow's final report reads the
+feedthrough at -1.0 ps of setup and -0.5 ps of hold at FF, where sign-off
+reads +30.4 and +23.3 ps, and both stand in ``signoff/pending``. Rebuilt from
+a clean folder with the committed scripts (block_41), the flow gave the same
+final DEF, netlist, SPEF, LEF and timing views byte for byte, and a GDS whose
+layout compares equal, so block_39 is the build. Against block_11 the
+abstract keeps its outline, pins and obstruction layers, and its 31 M6 pins
+for each supply lie 1.536 um higher. The mean clock arrival is 248.7 ps at
+SS and 148.5 ps at FF (261.0 and 155.9 ps in block_11), and the timing
+views' clock tree tables are 10 to 15 ps lower at both corners.
+
 Not checked
 -----------
 
-Block_28's scripts are kept only as a patch, outside the build. Only block_16, 18, 27 and 28
-were judged by sign-off, and only block_28 by a whole run. The other tries
-stand on the flow's routed timing and router markers.
+Only block_16, 18, 27, 28, 32, 37 and 39 were judged by sign-off, and only
+block_28 and block_39 by a whole run. The other tries stand on the flow's
+routed timing and router markers. The whole run on block_39 was not repeated
+after the two pending rows of the drop were removed.
+
+The ingress was not rebuilt with the changed flow scripts. Every change to
+them is switched on by a setting that only the block's settings file sets.
+The margin of 8 ps was judged against sign-off's hold on this block alone,
+and flat timing of the top on block_39's views has not been run. The drop
+of 0.490% leaves 0.07 mV of the limit at the top of the north channel
+between ``u_buffer_bank0_word4`` and ``word5``.

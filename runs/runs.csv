@@ -109,3 +109,12 @@ ingress_21,mcr_ingress,10902,finish after ECO,17538,0.680,18.9,0.0,9.0,0,0,2700.
 top_61,mcr_top,5272,trial top_58 with pin buffers at partition outputs only,19293,,-32.4,-1118.6,5.1,0,0,2332.8,154227.7,top-clock-structure
 top_62,mcr_top,5272,trial top_58 without pin buffers,19077,,-28.7,-1085.6,4.7,0,0,2306.5,154227.7,top-clock-structure
 top_63,mcr_top,5272,trial top_61 with 100 um wire limit at the tree stage,20880,,-100.3,-9452.1,5.2,0,0,2372.9,154227.7,top-clock-structure
+block_31,mcr_block,41096,trial grid: finish after ECO,,,-58.4,-195.0,,,0,,23063.9,mcr_block_ir_channel
+block_32,mcr_block,41096,trial grid: finish after ECO,,,-18.8,-170.4,3.8,,0,,23063.9,mcr_block_ir_channel
+block_33,mcr_block,41096,trial grid: finish after ECO,,,0.5,0.0,,,0,,23063.9,mcr_block_ir_channel
+block_34,mcr_block,41096,trial ECO on block_32's routes,,,-13.3,-49.9,,,0,,23063.9,mcr_block_ir_channel
+block_35,mcr_block,41096,trial ECO on block_32's routes,,,-7.1,-54.3,,,0,,23063.9,mcr_block_ir_channel
+block_36,mcr_block,41096,trial grid: finish after ECO,,,-7.7,-51.1,,,0,,23063.9,mcr_block_ir_channel
+block_37,mcr_block,41096,trial ECO on block_36's routes: finish,,,-0.3,-0.5,0.9,,0,,23063.9,mcr_block_ir_channel
+block_38,mcr_block,41096,trial ECO on block_36's routes: finish,,,0.2,0.0,,,0,,23063.9,mcr_block_ir_channel
+block_39,mcr_block,41096,finish after ECO,53306,0.671,1.3,0.0,7.4,,0,9584.6,23063.9,mcr_block_ir_channel

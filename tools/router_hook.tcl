@@ -19,3 +19,9 @@ proc repair_routed {setup_margin hold_margin} {
 # spend more of it on the last picoseconds of the long crossings than its
 # default price allows.
 set_opt_config -area_per_period 20
+
+# nets kept to a range of routing layers, also behind the buffers that later
+# repairs put on them
+proc route_on_layers {names layers} {
+  set_net_routing -layers $layers [get_nets $names]
+}

@@ -51,10 +51,6 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_step 20.0
 set clock_wire_length 200
 set clock_wire_buffer BUFx12f_ASAP7_75t_L
-set pin_buffer_cell BUFx12f_ASAP7_75t_SL
-set pin_buffer_slack 10.0
-set pin_buffer_slew 80.0
-set pin_buffer_reach 40.0
 set eco_max_transition 260
 set setup_uncertainty 19
 set hold_uncertainty 8
@@ -62,6 +58,8 @@ set crossing_hold_margin 15
 set crossing_setup_room 10.0
 
 # routing
+set long_net_span 150.0
+set long_net_layers M4-M7
 set min_routing_layer M2
 set max_routing_layer M7
 

@@ -118,3 +118,13 @@ block_36,mcr_block,41096,trial grid: finish after ECO,,,-7.7,-51.1,,,0,,23063.9,
 block_37,mcr_block,41096,trial ECO on block_36's routes: finish,,,-0.3,-0.5,0.9,,0,,23063.9,mcr_block_ir_channel
 block_38,mcr_block,41096,trial ECO on block_36's routes: finish,,,0.2,0.0,,,0,,23063.9,mcr_block_ir_channel
 block_39,mcr_block,41096,finish after ECO,53306,0.671,1.3,0.0,7.4,,0,9584.6,23063.9,mcr_block_ir_channel
+top_64,mcr_top,5272,trial on ingress_21 and block_11: finish after ECO,17795,,-80.7,-14163.9,5.2,0,0,2377.3,152679.0,top-partitions
+top_65,mcr_top,5272,trial pin buffers at partition outputs only,17556,,-80.4,-9528.3,5.1,0,0,2315.0,152679.0,top-partitions
+top_66,mcr_top,5272,trial without pin buffers,17522,,-35.9,-5697.8,5.1,0,0,2304.4,152679.0,top-partitions
+top_67,mcr_top,5272,trial 80 um wire limit at the tree stage,20573,,-58.2,-24160.7,1.1,0,0,2323.5,152679.0,top-partitions
+top_68,mcr_top,5272,trial nets over 60 um on M4 to M7: detailed route stopped,,,,,,,90115,,152679.0,top-partitions
+top_69,mcr_top,5272,trial bus nets on M4 to M7: detailed route stopped,,,,,,,71740,,152679.0,top-partitions
+top_70,mcr_top,5272,trial nets over 150 um on M4 to M7: finish after ECO,20284,,4.7,0.0,5.1,0,0,2505.2,152679.0,top-partitions
+top_71,mcr_top,5272,finish after ECO,18205,,-35.9,-2792.3,3.8,0,0,2213.7,152679.0,top-partitions
+top_72,mcr_top,5272,trial nets over 100 um on M4 to M7: detailed route stopped,,,,,,,81968,,152679.0,top-partitions
+top_73,mcr_top,5272,trial long nets on M5 to M7: finish after ECO,18360,,-37.7,-2431.7,5.1,0,0,2231.5,152679.0,top-partitions

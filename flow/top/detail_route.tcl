@@ -6,6 +6,30 @@ source flow/top/open.tcl
 set report_dir $::env(REPORT_DIR)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# long nets on the upper layers
+# Left to itself the router took bus nets into block 3 over up to 82 um of
+# M2, and the bus then missed setup there by up to 80 ps.
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > [dbu $long_net_span]} {
+    lappend long_nets [$net getName]
+  }
+}
+puts "long nets on $long_net_layers: [llength $long_nets]"
+route_on_layers $long_nets $long_net_layers
+
 # global route and repair on its parasitics
 global_route -congestion_report_file $report_dir/congestion_route.rpt
 # Hold is left to the repair on extracted wires below, because on global-route

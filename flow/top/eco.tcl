@@ -5,46 +5,12 @@ source flow/top/open.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# partition pins on late paths
-# A partition drives its outputs from cells sized for the short wire of its
-# own budget, so a long top wire slows the pin itself (u_block3/cfg_rdata at a
-# 158 ps slew into 33 fF, 455 ps after its clock pin in run top_41), and a
-# slow input edge costs the partition's setup arc. A late path through such a
-# pin gets a buffer at the pin, which the repair below sizes.
+# extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(REPORT_DIR)/eco_pins.spef
-read_spef $::env(REPORT_DIR)/eco_pins.spef
+write_spef $::env(REPORT_DIR)/eco_start.spef
+read_spef $::env(REPORT_DIR)/eco_start.spef
 read_budgets
 set touched {}
-set pin_buffers 0
-foreach inst [get_cells -filter "ref_name =~ mcr_*"] {
-  foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [catch {get_property $pin slack_max} slack] || $slack eq "" || $slack > $pin_buffer_slack} continue
-    if {[get_name $pin] eq "clk" || [pin_slew $pin] < $pin_buffer_slew} continue
-    set direction [get_property $pin direction]
-    lassign [pin_location $pin] x y
-    set reach 0.0
-    foreach other [get_pins -of_objects $net] {
-      if {[get_full_name $other] eq [get_full_name $pin]} continue
-      lassign [pin_location $other] x1 y1
-      set reach [expr {max($reach, abs($x1 - $x) + abs($y1 - $y))}]
-    }
-    if {$reach < $pin_buffer_reach} continue
-    if {$direction eq "output"} {
-      set stage [insert_buffer -buffer_cell $pin_buffer_cell -net $net -location [list $x $y] \
-        -buffer_name pin_buffer -net_name pin_buffer]
-    } else {
-      set stage [insert_buffer -buffer_cell $pin_buffer_cell -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name pin_buffer -net_name pin_buffer]
-    }
-    foreach wire [get_nets -of_objects [get_pins [get_full_name $stage]/*]] {
-      lappend touched [get_full_name $wire]
-    }
-    incr pin_buffers
-  }
-}
-puts "partition pins: $pin_buffers buffers"
 
 # scan enable tree
 # The case analysis on scan_en hides the slews of its tree from the repair,
@@ -77,7 +43,7 @@ foreach inst [$block getInsts] {
 # stand more than clock_wire_length apart is cut into equal segments no
 # longer than that, and its nets are routed before the repair.
 lappend touched {*}[split_clock_wires $clock_wire_length $clock_wire_length]
-puts "long clock wires and partition pins: [expr {[llength $touched] / 2}] buffers"
+puts "scan enable tree and long clock wires: [llength [lsort -unique $touched]] nets touched"
 detailed_placement
 destroy_wires $touched
 global_route

@@ -36,9 +36,9 @@ written from.
 ============ =========== ========
 level        run         commit
 ============ =========== ========
-mcr_top      top_55      3251097
-mcr_ingress  ingress_10  3251097
-mcr_block    block_11    3251097
+mcr_top      top_71      f999941
+mcr_ingress  ingress_21  f999941
+mcr_block    block_39    f999941
 ============ =========== ========
 
 Placement
@@ -52,11 +52,11 @@ given. Coordinates and sizes are in um.
 ========== ============ ======= ======= ============ ======= =======
 instance   partition    x       y       orientation  width   height
 ========== ============ ======= ======= ============ ======= =======
-u_block0   mcr_block    76.03   4.03    N            142.99  170.64
-u_block1   mcr_block    230.98  4.03    N            142.99  170.64
-u_block2   mcr_block    385.92  4.03    N            142.99  170.64
-u_block3   mcr_block    540.86  4.03    N            142.99  170.64
-u_ingress  mcr_ingress  4.03    4.03    N            60.48   216.00
+u_block0   mcr_block    69.12   4.03    N            142.99  170.64
+u_block1   mcr_block    224.06  4.03    N            142.99  170.64
+u_block2   mcr_block    379.01  4.03    N            142.99  170.64
+u_block3   mcr_block    533.95  4.03    N            142.99  170.64
+u_ingress  mcr_ingress  4.03    4.03    N            53.14   216.00
 ========== ============ ======= ======= ============ ======= =======
 
 The stations and the partition registers where each bus enters and leaves are
@@ -70,20 +70,20 @@ c0 registers are those of each block at its ``db_*`` and ``cr_return`` pins.
 ============= ======= ============= ========== ======= ======= ======= =======
 bus           stage   instance      registers  x from  x to    y from  y to
 ============= ======= ============= ========== ======= ======= ======= =======
-passing       p1      u_pb_stage1   576        220.2   228.3   30.2    159.0
-passing       p2      u_pb_stage2   576        530.1   538.0   35.9    154.2
-distribution  e0      u_ingress     615        26.1    60.9    94.2    204.4
-distribution  e1      u_db_station  615        205.0   243.3   174.7   218.2
-distribution  e2      u_block0      588        92.1    197.6   135.3   172.2
-distribution  e2      u_block1      588        247.1   352.5   135.3   172.2
-distribution  e2      u_block2      588        402.0   507.5   135.3   172.2
-distribution  e2      u_block3      588        557.0   662.4   135.3   172.2
-credit        c0      u_block0      1          196.7   196.7   135.0   135.0
-credit        c0      u_block1      1          351.7   351.7   135.0   135.0
-credit        c0      u_block2      1          506.6   506.6   135.0   135.0
-credit        c0      u_block3      1          661.6   661.6   135.0   135.0
-credit        c1      u_cr_station  4          210.8   226.0   175.8   176.3
-credit        c2      u_ingress     4          57.9    58.7    128.8   146.9
+passing       p1      u_pb_stage1   576        213.3   221.2   26.7    162.8
+passing       p2      u_pb_stage2   576        523.2   531.2   30.2    157.7
+distribution  e0      u_ingress     615        35.7    53.5    91.5    214.9
+distribution  e1      u_db_station  615        198.1   236.4   175.0   222.5
+distribution  e2      u_block0      588        85.4    190.7   135.0   172.2
+distribution  e2      u_block1      588        240.3   345.6   135.0   172.2
+distribution  e2      u_block2      588        395.3   500.6   135.0   172.2
+distribution  e2      u_block3      588        550.2   655.5   135.0   172.2
+credit        c0      u_block0      1          190.7   190.7   135.3   135.3
+credit        c0      u_block1      1          345.6   345.6   135.3   135.3
+credit        c0      u_block2      1          500.6   500.6   135.3   135.3
+credit        c0      u_block3      1          655.5   655.5   135.3   135.3
+credit        c1      u_cr_station  4          207.9   225.4   175.5   188.5
+credit        c2      u_ingress     4          47.6    48.9    177.4   183.6
 ============= ======= ============= ========== ======= ======= ======= =======
 
 Partition pins
@@ -103,12 +103,12 @@ partition    pins             edge    layers          from    to
 ============ ================ ======= =============== ======= =======
 mcr_ingress  pbf_in[575:0]    west    M4 288, M6 288  70.0    125.3
 mcr_ingress  pbf_out[575:0]   east    M4 288, M6 288  70.0    125.3
-mcr_ingress  db_valid         east    M6 1            207.8   207.8
-mcr_ingress  db_beat[1:0]     east    M4 2            190.4   191.5
-mcr_ingress  db_data[575:0]   east    M4 326, M6 250  172.3   205.6
-mcr_ingress  db_enable[3:0]   east    M4 3, M6 1      205.6   205.8
-mcr_ingress  db_subset[31:0]  east    M4 19, M6 13    205.8   207.7
-mcr_ingress  cr_return[3:0]   east    M4 3, M6 1      172.1   172.3
+mcr_ingress  db_valid         east    M6 1            203.3   203.3
+mcr_ingress  db_beat[1:0]     east    M4 1, M6 1      202.1   202.2
+mcr_ingress  db_data[575:0]   east    M4 330, M6 246  174.6   212.8
+mcr_ingress  db_enable[3:0]   east    M4 2, M6 2      199.7   200.0
+mcr_ingress  db_subset[31:0]  east    M4 19, M6 13    200.1   203.2
+mcr_ingress  cr_return[3:0]   east    M4 3, M6 1      188.7   189.3
 mcr_block    pbf_in[575:0]    west    M4 288, M6 288  70.0    125.3
 mcr_block    pbf_out[575:0]   east    M4 288, M6 288  70.0    125.3
 mcr_block    db_valid         north   M5 1            85.4    85.4
@@ -133,19 +133,19 @@ block, and the stretch to block 0 is part of the stretch to block 3).
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 segment                       nets    M1      M2      M3      M4      M5      M6      M7
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
-pb_in to u_pb_stage1          2865    0       1117    684     5366    4091    5804    6329
-u_pb_stage1 to u_pb_stage2    2938    0       2144    12164   8630    7606    3788    1853
-u_pb_stage2 to pb_out         2305    0       1826    1240    2163    3866    2731    5530
-u_ingress e0 to u_db_station  1478    0       27589   3235    54481   1793    10756   147
-u_db_station to u_block0 e2   1895    0       7011    4945    23014   7465    23628   11333
-u_db_station to u_block1 e2   2507    0       17330   6537    66375   12613   66859   17487
-u_db_station to u_block2 e2   3113    0       27309   7568    95289   16383   91228   21054
-u_db_station to u_block3 e2   3709    0       33376   8256    122320  19253   118217  25529
-u_block0 c0 to u_cr_station   2       0       21      10      4       4       0       0
-u_block1 c0 to u_cr_station   3       0       107     17      44      62      39      17
-u_block2 c0 to u_cr_station   4       0       197     11      30      7       120     55
-u_block3 c0 to u_cr_station   6       0       0       4       117     13      387     82
-u_cr_station to u_ingress c2  13      0       207     20      188     21      239     3
+pb_in to u_pb_stage1          2950    0       1308    1051    5459    4502    5651    6545
+u_pb_stage1 to u_pb_stage2    2305    0       1787    11078   9295    9705    3778    2376
+u_pb_stage2 to pb_out         2304    0       1990    2295    2872    4162    2167    4862
+u_ingress e0 to u_db_station  1306    0       22082   2326    57983   1386    12882   332
+u_db_station to u_block0 e2   1589    0       3833    4700    25447   8139    24675   10429
+u_db_station to u_block1 e2   2523    0       14080   6653    66487   13111   69982   14765
+u_db_station to u_block2 e2   3136    0       25270   7789    93589   16985   95026   18444
+u_db_station to u_block3 e2   3724    0       32428   8501    118828  20124   122691  22685
+u_block0 c0 to u_cr_station   2       0       24      37      4       0       0       0
+u_block1 c0 to u_cr_station   3       0       187     50      6       0       0       0
+u_block2 c0 to u_cr_station   4       0       206     12      69      14      76      13
+u_block3 c0 to u_cr_station   5       0       8       5       195     15      303     13
+u_cr_station to u_ingress c2  12      0       199     61      260     11      204     3
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 
 Inside the partitions the passing bus runs from ``pbf_in`` to ``pbf_out``
@@ -156,8 +156,8 @@ through repeaters. The table gives its wiring in one copy of each partition.
 ============ ======= ======= ======= ======= ======= ======= ======= =======
 partition    nets    M1      M2      M3      M4      M5      M6      M7
 ============ ======= ======= ======= ======= ======= ======= ======= =======
-mcr_ingress  1152    0       499     84      1060    885     32997   0
-mcr_block    1746    0       648     176     9219    803     72009   0
+mcr_ingress  1152    0       482     56      1111    472     28733   0
+mcr_block    1822    0       606     176     11463   782     69744   0
 ============ ======= ======= ======= ======= ======= ======= ======= =======
 
 Flat slack
@@ -181,19 +181,19 @@ of rules, which serves both corners.
 ============================= ========= ======== ========
 segment                       setup SS  hold SS  hold FF
 ============================= ========= ======== ========
-pb_in to u_pb_stage1          2.0       24.6     21.4
-u_pb_stage1 to u_pb_stage2    19.5      134.4    26.9
-u_pb_stage2 to pb_out         51.6      44.2     69.2
-u_ingress e0 to u_db_station  17.1      101.4    48.6
-u_db_station to u_block0 e2   241.1     34.8     14.1
-u_db_station to u_block1 e2   175.6     109.3    56.5
-u_db_station to u_block2 e2   106.6     175.4    129.4
-u_db_station to u_block3 e2   6.7       245.8    145.8
-u_block0 c0 to u_cr_station   279.4     120.7    64.4
-u_block1 c0 to u_cr_station   107.0     307.8    197.3
-u_block2 c0 to u_cr_station   73.9      345.1    229.5
-u_block3 c0 to u_cr_station   10.8      382.1    256.6
-u_cr_station to u_ingress c2  203.6     148.2    83.5
+pb_in to u_pb_stage1          -31.4     44.9     25.5
+u_pb_stage1 to u_pb_stage2    185.7     108.5    63.9
+u_pb_stage2 to pb_out         44.4      61.0     22.8
+u_ingress e0 to u_db_station  128.9     91.0     44.3
+u_db_station to u_block0 e2   244.3     60.9     33.7
+u_db_station to u_block1 e2   161.5     131.3    71.5
+u_db_station to u_block2 e2   45.2      208.6    116.3
+u_db_station to u_block3 e2   -36.1     243.8    142.8
+u_block0 c0 to u_cr_station   299.2     149.0    77.0
+u_block1 c0 to u_cr_station   168.5     282.1    183.2
+u_block2 c0 to u_cr_station   43.0      363.5    225.2
+u_block3 c0 to u_cr_station   -16.8     411.7    273.8
+u_cr_station to u_ingress c2  202.5     173.4    94.2
 ============================= ========= ======== ========
 
 A negative figure is a miss that ``signoff/pending`` lists under

@@ -305,11 +305,13 @@ Not checked
 
 Only block_16, 18, 27, 28, 32, 37 and 39 were judged by sign-off, and only
 block_28 and block_39 by a whole run. The other tries stand on the flow's
-routed timing and router markers. The whole run on block_39 was not repeated
-after the two pending rows of the drop were removed.
+routed timing and router markers. Repeated with the two pending rows of the
+drop removed, the whole run on block_39 gives SIGNOFF PASS.
 
-The ingress was not rebuilt with the changed flow scripts. Every change to
-them is switched on by a setting that only the block's settings file sets.
+Every change to the shared flow scripts is switched on by a setting that
+only the block's settings file sets. With the merged power script, the
+ingress's power stage and its stages from the clock tree on gave ingress_21's
+databases, DEF, netlist, parasitics, LEF and timing views byte for byte.
 The margin of 8 ps was judged against sign-off's hold on this block alone,
 and flat timing of the top on block_39's views has not been run. The drop
 of 0.490% leaves 0.07 mV of the limit at the top of the north channel

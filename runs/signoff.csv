@@ -4,18 +4,18 @@ mcr_block,bench_egress_beats_pct,100
 mcr_block,bench_ingress_beats_pct,100
 mcr_block,bench_workload_end_ns,587
 mcr_block,bench_workload_start_ns,318
-mcr_block,cell_area_um2,9636.94
+mcr_block,cell_area_um2,9584.61
 mcr_block,core_area_um2,23063.9
 mcr_block,die_area_um2,24400.2
 mcr_block,excepted_endpoints,0
 mcr_block,exceptions,2
-mcr_block,hold_slack_ns,0.004632
+mcr_block,hold_slack_ns,0.007366
 mcr_block,period_ns,0.64
-mcr_block,power_mw,252.994
-mcr_block,setup_slack_ns,0.005136
+mcr_block,power_mw,252.572
+mcr_block,setup_slack_ns,0.001301
 mcr_block,synth_cells,41077
 mcr_block,timed_endpoints,69082
-mcr_block,wire_length_um,508621
+mcr_block,wire_length_um,514786
 mcr_ingress,bench_cycles,1308
 mcr_ingress,bench_egress_beats_pct,100
 mcr_ingress,bench_ingress_beats_pct,100

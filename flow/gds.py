@@ -55,5 +55,11 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() not in used:
         layout.delete_cell(cell.cell_index())
 
+# The partition's own vias take its name, since the unit's GDS holds every
+# partition, and two of them had vias of one name with different enclosures.
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA"):
+        cell.name = f"{top.name}_{cell.name}"
+
 layout.write(args.out)
 print(f"wrote {args.out}: {len(used)} cells")

@@ -40,9 +40,26 @@ cell_gds = [
 ]
 partition_options = db.LoadLayoutOptions()
 partition_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+kit_cells = set()
+for path in cell_gds:
+    kit = db.Layout()
+    kit.read(path)
+    kit_cells |= {cell.name for cell in kit.each_cell()}
 for path in cell_gds + partition_gds:
     before = layout.cells()
     if path in partition_gds:
+        # a cell of the partition's own that the unit already draws would be
+        # skipped, and the partition drawn with the other's copy
+        partition = db.Layout()
+        partition.read(path)
+        clashes = []
+        for cell in partition.each_cell():
+            held = layout.cell(cell.name)
+            if cell.name not in kit_cells and held is not None and not held.is_empty():
+                clashes.append(cell.name)
+        if clashes:
+            print(f"{path}: cells already in the unit: " + " ".join(sorted(clashes)))
+            sys.exit(1)
         layout.read(path, partition_options)
     else:
         layout.read(path)

@@ -214,7 +214,9 @@ the top's share from the M7 straps to the bumps on the 60 um pitch. With each
 partition's power spread over its crossings instead, the project's IR check
 reads 1.82% on VDD and 1.79% on VSS at the 40 um pitch (``make
 top-ir-standin``, run record Top IR drop with the partitions fed at their
-crossings).
+crossings). On run top_71, with the partitions of block_39 and ingress_21 and
+1.16 W for the unit, the same check reads 1.33% on VDD and 1.37% on VSS,
+worst at the flops of ``u_pb_stage2``.
 
 Scan
 ====

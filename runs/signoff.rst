@@ -155,3 +155,24 @@ The hold rows were removed. No whole run was made on top_55. Its layout
 differs from top_53's in 9 added, 10 removed and 45 moved or resized cells
 of the last repair, so the other checks stand on top_53's whole run and were
 not run again on top_55.
+
+Partitions signed off
+---------------------
+
+The block on block_39 (commit 635254c) and the ingress on ingress_21 (commit
+1b43104) each pass the command's whole run. Both were made again after their
+GDS files gave their vias the partition's name (commit e38dc2f), since the
+top's LVS takes a partition as right only by a passing run on the same GDS
+file. Both end in SIGNOFF PASS again, and their figures are recorded::
+
+    SIGNOFF PASS mcr_block: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mcr_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ===========  =======  =========================================
+Level          Layout       Verdict  Main figures
+=============  ===========  =======  =========================================
+mcr_block      block_39     PASS     setup +1.3 ps, hold +7.4 ps, drop 0.49%
+                                     and 0.49%, 24,400 um2
+mcr_ingress    ingress_21   PASS     setup +18.9 ps, hold +9.0 ps, drop 0.42%
+                                     and 0.43%, 11,477 um2
+=============  ===========  =======  =========================================

@@ -140,6 +140,19 @@ resistance on every layer of the grid. The whole
 check takes 11 to 12 s and 1.2 GB on 4 threads, of which the solver takes 4 s for
 VDD and 3 s for VSS.
 
+Partitions of block_39 and ingress_21
+-------------------------------------
+
+On top_71, with the partitions' power from their whole runs on block_39 and
+ingress_21 (1.16 W for the unit) and the bump sources written again from
+top_71's DEF, the check reads::
+
+    PASS drop/VDD: 1.330 % (at most 2.0), 9.3 mV at u_pb_stage2.data_out\[152\]$_DFF_P_/VDD (523.989, 42.930) um
+    PASS drop/VSS: 1.369 % (at most 2.0), 9.6 mV at clk_balance5917/VSS (523.665, 150.660) um
+
+The partitions' crossings read 0.77% to 0.80% for the blocks and 1.03% for
+the ingress.
+
 Not done
 --------
 

@@ -88,3 +88,25 @@ of stages that the chain takes to block 3, and the layers it lands on,
 decide the path, and neither is controlled by the flow. A repeated path to
 block 3 of its own, planned with the bus, is the fix that this record
 points to. It was not made.
+
+GDS of the unit
+---------------
+
+Sign-off's whole run on top_71 failed LVS before tracing a connection::
+
+    FAIL  lvs          1 of 3 items passed, 610 s
+            fail gds/cells: 1 cells differ between the GDS and the database: mcr_block is not drawn as in its library
+
+The new grids gave the block and the ingress vias of the same name with
+different enclosures (``VIA_VIA45_1_5_58_58``, ``VIA_VIA56_1_2_66_58`` and
+``VIA_via5_6_312_288_1_5_58_322``). The unit's GDS merge skips a cell that it
+already holds, so the blocks were drawn with the ingress's vias. A
+partition's GDS now gives its vias the partition's name, and the merge stops
+with an error on any cell of a partition that the unit already draws, other
+than the kit's. On the partitions' earlier GDS files it stops::
+
+    build/mcr_ingress/final.gds: cells already in the unit: VIA_VIA12 VIA_VIA23 VIA_VIA34 VIA_VIA45 VIA_VIA56
+
+With the renamed vias, every cell of ``mcr_block`` and ``mcr_ingress`` in the
+unit's GDS has the same shapes as in the partition's own GDS. The partitions'
+GDS files changed with the names, so their whole runs were made again.

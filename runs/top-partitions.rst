@@ -110,3 +110,17 @@ than the kit's. On the partitions' earlier GDS files it stops::
 With the renamed vias, every cell of ``mcr_block`` and ``mcr_ingress`` in the
 unit's GDS has the same shapes as in the partition's own GDS. The partitions'
 GDS files changed with the names, so their whole runs were made again.
+
+Result
+------
+
+Sign-off's whole run on top_71 passes port skew at every corner, every
+slew, LVS, routing, levels and the die-area goal. It misses setup by
+30.4 ps on 315 endpoints of the bus into block 3 and hold by 0.2 ps at FF on
+one crossing from ``axi_clk`` into ``clk`` in the bridge, and its IR rows
+stay marked as a fault of the check (run record Whole sign-off runs). Its
+DRC finds 358 M4.W.3 markers over the ingress's staging register files,
+which the ingress's own run, drawing 36 of its 132 windows, did not meet.
+The top's route check, flat timing, clock spread, SLVT share and bus plan
+were run on top_71 and pass, with the flow's and flat timing's setup misses
+listed in ``signoff/pending``.

@@ -202,9 +202,11 @@ whole runs beside it, gave::
 Port skew, every slew, LVS, routing, levels and the die-area goal pass. The
 slack and IR rows stood in ``signoff/pending`` before the run and carry its
 figures. All 358 DRC markers lie inside the ingress's outline, over its
-staging register files, in windows that the ingress's own whole run did not
-draw (36 of its 132). The ingress's verdict therefore does not cover them.
-Their row was added to ``signoff/pending`` after the run, so the run's
-verdict reads FAIL on drc, where it would read OPEN with the row. The run
-was not repeated. A DRC run of the ingress alone with another draw of
-windows was started on ingress_21; its result is not part of this record.
+staging register files, each a 96 nm tall piece of M4 where the ingress's
+macro M5 pairs land on a file's M4 bar. The files are black boxes without
+drawn metal. The ingress's own whole run found no marker, and a DRC run of
+the ingress alone with another draw of windows (``--only drc --seed 1``)
+passed as well, with its own 36 of 132 windows. Whether the check or the
+layout is at fault was not settled. The markers' row was added to
+``signoff/pending`` after the run, so the run's verdict reads FAIL on drc,
+where it would read OPEN with the row. The run was not repeated.

@@ -119,8 +119,11 @@ slew, LVS, routing, levels and the die-area goal. It misses setup by
 30.4 ps on 315 endpoints of the bus into block 3 and hold by 0.2 ps at FF on
 one crossing from ``axi_clk`` into ``clk`` in the bridge, and its IR rows
 stay marked as a fault of the check (run record Whole sign-off runs). Its
-DRC finds 358 M4.W.3 markers over the ingress's staging register files,
-which the ingress's own run, drawing 36 of its 132 windows, did not meet.
+DRC finds 358 M4.W.3 markers over the ingress's staging register files, at
+the landings of the ingress's macro M5 pairs on the files' M4 bars. The
+files are black boxes without drawn metal, and the ingress's own DRC, in
+its whole run and in a second draw of windows, found none. Which of the two
+is right was not settled.
 The top's route check, flat timing, clock spread, SLVT share and bus plan
 were run on top_71 and pass, with the flow's and flat timing's setup misses
 listed in ``signoff/pending``.

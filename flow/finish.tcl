@@ -8,6 +8,60 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
+# supply via landings on M4
+# The grid generator sizes a via's M4 landing to the supply bar below it. The
+# staging register files' M4 bars are 96 nm tall, and a drawn M4 shape whose
+# height is an even multiple of the 24 nm wire width breaks M4.W.3. Each such
+# landing is made 24 nm shorter at its top edge, so that it stays inside the
+# bar, keeps its edges on the 24 nm grid and keeps every cut.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_width [$m4 getWidth]
+set trimmed [dict create]
+foreach via [$block getVias] {
+  set boxes [$via getBoxes]
+  set landing ""
+  foreach box $boxes {
+    if {[$box getTechLayer] eq $m4} {
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$height % (2 * $m4_width) == 0} {
+        set landing $box
+      }
+    }
+  }
+  if {$landing eq ""} continue
+  set copy [odb::dbVia_create $block "[$via getName]_M4W3"]
+  foreach box $boxes {
+    set top [$box yMax]
+    if {$box eq $landing} {
+      set top [expr {$top - $m4_width}]
+    }
+    odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $top
+  }
+  dict set trimmed [$via getName] $copy
+}
+set landings {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [dict exists $trimmed [[$sbox getBlockVia] getName]]} {
+        lappend landings [list $swire $sbox]
+      }
+    }
+  }
+}
+set relanded 0
+foreach entry $landings {
+  lassign $entry swire sbox
+  set copy [dict get $trimmed [[$sbox getBlockVia] getName]]
+  lassign [$sbox getViaXY] x y
+  set shape [$sbox getWireShapeType]
+  odb::dbSBox_destroy $sbox
+  odb::dbSBox_create $swire $copy $x $y $shape
+  incr relanded
+}
+puts "supply vias with a shorter M4 landing: $relanded, of [dict size $trimmed] kinds"
+
 # fill
 # Plain fillers only, because decap cells placed after routing can break
 # spacing to the wires above them.

@@ -57,6 +57,16 @@ set hold_uncertainty 8
 set crossing_hold_margin 15
 set crossing_setup_room 10.0
 
+# planned repeaters
+# Nets whose pins lie more than repeater_span apart along the strip get
+# repeaters at most repeater_spacing apart. On the extracted spine a bus wire
+# takes about 27 ohm and 0.25 fF a um (run top_71), for which BUFx12f in SLVT
+# is fastest at about 60 to 70 um a stage, some 0.7 ps a um. The ingress to
+# u_db_station leg, 160 to 180 um, is left to the repair.
+set repeater_span 200.0
+set repeater_spacing 70.0
+set repeater_cell BUFx12f_ASAP7_75t_SL
+
 # routing
 set long_net_span 150.0
 set long_net_layers M4-M7

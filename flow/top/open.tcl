@@ -325,3 +325,94 @@ proc port_skew_report {file} {
   }
   close $out
 }
+
+# planned repeaters on long nets
+# A net whose pins lie more than span apart along the strip gets a chain of
+# repeaters towards its farthest load on each side of its driver, spaced
+# evenly at no more than spacing, on the straight line between them. Every
+# load joins the stage nearest to it, so the spine's loads tap the chain
+# where they stand. Left to the repair, the distribution bus into block 3 ran
+# as one buffer a block, about 110 um apart, at 100 ps a stage (run top_71).
+# The repeaters are kept from repair, which would size them down.
+proc repeat_long_nets {span spacing cell} {
+  set nets 0
+  set added 0
+  set names {}
+  set stages {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 9} continue
+    set driver ""
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [$driver getAvgXY] found x0 y0
+    if {!$found} continue
+    set places {}
+    set extent 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend places [list $load $x $y]
+      set extent [expr {max($extent, abs($x - $x0))}]
+    }
+    if {$extent <= [dbu $span]} continue
+    lappend names [$net getName]
+    incr nets
+    foreach side {1 -1} {
+      set far ""
+      set far_d 0
+      foreach place $places {
+        lassign $place load x y
+        set d [expr {($x - $x0) * $side}]
+        if {$d > $far_d} {
+          set far_d $d
+          set far $place
+        }
+      }
+      if {$far eq "" || $far_d <= [dbu $spacing]} continue
+      set segments [expr {int(ceil($far_d / double([dbu $spacing])))}]
+      set pitch [expr {$far_d / double($segments)}]
+      set yf [lindex $far 2]
+      # stage k drives the loads nearest to it, stage 0 being the driver
+      set assigned [dict create]
+      foreach place $places {
+        lassign $place load x y
+        set d [expr {($x - $x0) * $side}]
+        if {$d <= 0} continue
+        set k [expr {min($segments - 1, int(round($d / $pitch)))}]
+        if {$k > 0} {
+          dict lappend assigned $k - "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+      set next {}
+      for {set k [expr {$segments - 1}]} {$k > 0} {incr k -1} {
+        set pins $next
+        if {[dict exists $assigned $k]} {
+          foreach {unused name} [dict get $assigned $k] {
+            lappend pins [get_pins $name]
+          }
+        }
+        if {![llength $pins]} continue
+        set x [microns [expr {$x0 + $side * $k * $pitch}]]
+        set y [microns [expr {$y0 + ($yf - $y0) * $k / double($segments)}]]
+        set stage [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+          -buffer_name repeater -net_name repeater]
+        lappend stages $stage
+        set next [list [get_pins [get_full_name $stage]/A]]
+        incr added
+      }
+    }
+  }
+  foreach stage $stages {
+    set_dont_touch $stage
+  }
+  puts "planned repeaters: $added on $nets nets over [format %.0f $span] um"
+  return $names
+}

@@ -16,6 +16,11 @@ set station_instances {u_db_station u_cr_station u_reset_pipeline}
 set station_width 40.0
 set bridge_instances {u_axi_bridge}
 set bridge_width 40.0
+# The bridge stands over the channel between blocks 1 and 2, halfway along
+# the blocks' configuration pins, since its answer path from block 3 missed
+# setup by 16.6 ps with the bridge beside the stations, 430 um away (run
+# top_75), while the ingress's configuration pins had room.
+set bridge_channel 1
 
 # pins
 set pin_sides {

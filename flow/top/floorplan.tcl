@@ -75,7 +75,9 @@ lassign [lindex $channels 0] channel_west channel_east
 set station_centre [expr {($channel_west + $channel_east) / 2}]
 set station_west [expr {$station_centre - $station_width / 2}]
 set station_east [expr {$station_centre + $station_width / 2}]
-set bridge_east [expr {$station_east + $bridge_width}]
+lassign [lindex $channels $bridge_channel] bridge_channel_west bridge_channel_east
+set bridge_west [expr {($bridge_channel_west + $bridge_channel_east - $bridge_width) / 2}]
+set bridge_east [expr {$bridge_west + $bridge_width}]
 
 # pins across the strips
 # Each port on the west, south and east edges stands straight across the port
@@ -139,7 +141,7 @@ proc ports_named {args} {
 }
 
 # axi4-lite above the bridge, clocks and resets above the stations
-set_io_pin_constraint -pin_names [ports_named s_axi_*] -region top:$station_east-$bridge_east
+set_io_pin_constraint -pin_names [ports_named s_axi_*] -region top:$bridge_west-$bridge_east
 set_io_pin_constraint -pin_names [ports_named clk axi_clk rst_n axi_rst_n scan_en] \
   -region top:$station_west-$station_east
 
@@ -147,7 +149,7 @@ set_io_pin_constraint -pin_names [ports_named clk axi_clk rst_n axi_rst_n scan_e
 # Bit 0 is the top's clk chain over the stations and bit 1 its axi_clk chain
 # over the bridge. Bits 3 and 2 serve the ingress, and four bits follow for
 # each block.
-set scan_groups [list [list 0 0 $station_west $station_east] [list 1 1 $station_east $bridge_east] \
+set scan_groups [list [list 0 0 $station_west $station_east] [list 1 1 $bridge_west $bridge_east] \
   [list 2 3 $base [expr {$base + $ingress_width}]]]
 foreach inst $blocks index {0 1 2 3} {
   set west_edge [dict get $partition_x [$inst getName]]

@@ -15,9 +15,9 @@ set channel_south [microns [[[lindex $blocks 0] getBBox] yMin]]
 set die_north [microns [[$block getDieArea] yMax]]
 
 # regions
-# The stations, the reset stage and the bridge stand in the spine above the
-# channel between blocks 0 and 1, and each passing-bus stage fills its
-# channel. The groups are filled here because the scan swap makes every flop
+# The stations and the reset stage stand in the spine above the channel
+# between blocks 0 and 1, the bridge above the channel that bridge_channel
+# names, and each passing-bus stage fills its channel. The groups are filled here because the scan swap makes every flop
 # anew. They are fences, since the placer spreads a guided group over the
 # partitions, and the inverters behind the members' QN outputs join them.
 proc region {name box prefixes} {
@@ -57,9 +57,11 @@ lassign [lindex $channels 0] channel_west channel_east
 set station_centre [expr {($channel_west + $channel_east) / 2}]
 set station_west [expr {$station_centre - $station_width / 2}]
 set station_east [expr {$station_centre + $station_width / 2}]
-set bridge_east [expr {$station_east + $bridge_width}]
+lassign [lindex $channels $bridge_channel] bridge_channel_west bridge_channel_east
+set bridge_west [expr {($bridge_channel_west + $bridge_channel_east - $bridge_width) / 2}]
+set bridge_east [expr {$bridge_west + $bridge_width}]
 region stations [list $station_west $spine_south $station_east $die_north] $station_instances
-region bridge [list $station_east $spine_south $bridge_east $die_north] $bridge_instances
+region bridge [list $bridge_west $spine_south $bridge_east $die_north] $bridge_instances
 foreach stage {u_pb_stage1 u_pb_stage2} channel [list [lindex $channels 0] [lindex $channels 2]] {
   lassign $channel west_edge east_edge
   region $stage [list $west_edge $channel_south $east_edge $spine_south] $stage

@@ -83,6 +83,82 @@ if {[llength $crossing_clocks]} {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] $crossing_clocks
   set_clock_uncertainty -setup [expr {$setup_uncertainty - $crossing_hold_margin}] $crossing_clocks
 }
+
+# surplus hold cells
+# Hold repair at the tree stage pads port inputs on placement estimates. Once
+# routed, the mci_data inputs into the ingress read 41 ps of hold at FF and
+# 4.3 ps of setup at SS behind two hold cells (run top_77), and sign-off's
+# extraction took the last 4.4 ps of that setup. On every path within 15 ps
+# of the setup margin, a hold cell with one load is taken out, longest delay
+# first, while each corner keeps the hold margin and 1 ps more without it.
+proc remove_surplus_hold_cells {setup_margin hold_margin} {
+  set surplus {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 \
+      -slack_max [expr {$setup_margin + 10}]] {
+    set end [get_property $path endpoint]
+    set room [dict create]
+    set early [dict create]
+    foreach corner $::timing_corners {
+      set hold_path [find_timing_paths -path_delay min -corner $corner -to $end]
+      dict set room $corner [expr {[get_property $hold_path slack] - $hold_margin - 1}]
+      foreach point [get_property $hold_path points] {
+        dict set early $corner [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+    }
+    set cells {}
+    set previous ""
+    set previous_arrival 0
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      set arrival [get_property $point arrival]
+      if {[regexp {^(hold\d+)/Y$} $pin -> cell] && $previous eq "$cell/A"} {
+        lappend cells [list $cell [expr {$arrival - $previous_arrival}]]
+      }
+      set previous $pin
+      set previous_arrival $arrival
+    }
+    foreach entry [lsort -real -decreasing -index 1 $cells] {
+      set cell [lindex $entry 0]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/Y]] -filter "direction == input"]
+      if {[llength $loads] != 1 || $cell in $surplus} continue
+      set steps [dict create]
+      foreach corner $::timing_corners {
+        if {![dict exists $early $corner $cell/A] || ![dict exists $early $corner $cell/Y]} break
+        dict set steps $corner [expr {[dict get $early $corner $cell/Y] - [dict get $early $corner $cell/A]}]
+      }
+      if {[dict size $steps] != [llength $::timing_corners]} continue
+      if {[dict size [dict filter $steps script {corner step} { expr {[dict get $room $corner] < $step} }]]} continue
+      dict for {corner step} $steps {
+        dict set room $corner [expr {[dict get $room $corner] - $step}]
+      }
+      lappend surplus $cell
+    }
+  }
+  puts "surplus hold cells: [llength $surplus]"
+  if {![llength $surplus]} {
+    return
+  }
+  set touched {}
+  foreach cell $surplus {
+    foreach pin [get_pins $cell/*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend touched [get_full_name $net]
+      }
+    }
+  }
+  remove_buffers {*}$surplus
+  detailed_placement
+  destroy_wires $touched
+  global_route
+  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(REPORT_DIR)/eco.spef
+  read_spef $::env(REPORT_DIR)/eco.spef
+}
+remove_surplus_hold_cells 5 $hold_margin
+
 repair_routed 5 5
 
 save_stage

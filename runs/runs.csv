@@ -128,3 +128,10 @@ top_70,mcr_top,5272,trial nets over 150 um on M4 to M7: finish after ECO,20284,,
 top_71,mcr_top,5272,finish after ECO,18205,,-35.9,-2792.3,3.8,0,0,2213.7,152679.0,top-partitions
 top_72,mcr_top,5272,trial nets over 100 um on M4 to M7: detailed route stopped,,,,,,,81968,,152679.0,top-partitions
 top_73,mcr_top,5272,trial long nets on M5 to M7: finish after ECO,18360,,-37.7,-2431.7,5.1,0,0,2231.5,152679.0,top-partitions
+ingress_22,mcr_ingress,10902,finish after ECO with trimmed supply via landings,17538,0.680,18.9,0.0,9.0,0,0,2700.6,10333.4,mcr_ingress_landings
+top_74,mcr_top,5272,trial station clock offsets: finish after ECO,18098,,-30.6,-982.9,5.0,0,0,2147.2,152679.0,top-spine-repeaters
+top_75,mcr_top,5272,trial planned repeaters: finish after ECO,22749,,5.2,0.0,5.0,0,0,3122.6,152679.0,top-spine-repeaters
+top_76,mcr_top,5272,trial top_75 on ingress_22: finish after ECO,22749,,5.2,0.0,5.0,0,0,3122.6,152679.0,top-spine-repeaters
+top_77,mcr_top,5272,trial bridge over channel 1: finish after ECO,20259,,3.2,0.0,5.1,0,0,2991.3,152679.0,top-spine-repeaters
+top_78,mcr_top,5272,trial clock wires cut before the balance: finish after ECO,21648,,-20.3,-1088.7,5.1,0,0,2983.8,152679.0,top-spine-repeaters
+top_79,mcr_top,5272,finish after ECO,20141,,5.6,0.0,5.1,0,0,2980.7,152679.0,top-spine-repeaters

@@ -36,9 +36,9 @@ written from.
 ============ =========== ========
 level        run         commit
 ============ =========== ========
-mcr_top      top_71      f999941
-mcr_ingress  ingress_21  f999941
-mcr_block    block_39    f999941
+mcr_top      top_79      e402afe
+mcr_ingress  ingress_22  e402afe
+mcr_block    block_39    e402afe
 ============ =========== ========
 
 Placement
@@ -70,10 +70,10 @@ c0 registers are those of each block at its ``db_*`` and ``cr_return`` pins.
 ============= ======= ============= ========== ======= ======= ======= =======
 bus           stage   instance      registers  x from  x to    y from  y to
 ============= ======= ============= ========== ======= ======= ======= =======
-passing       p1      u_pb_stage1   576        213.3   221.2   26.7    162.8
-passing       p2      u_pb_stage2   576        523.2   531.2   30.2    157.7
+passing       p1      u_pb_stage1   576        213.3   221.5   50.0    147.2
+passing       p2      u_pb_stage2   576        523.2   531.4   54.8    142.6
 distribution  e0      u_ingress     615        35.7    53.5    91.5    214.9
-distribution  e1      u_db_station  615        198.1   236.4   175.0   222.5
+distribution  e1      u_db_station  615        198.1   236.4   175.0   220.6
 distribution  e2      u_block0      588        85.4    190.7   135.0   172.2
 distribution  e2      u_block1      588        240.3   345.6   135.0   172.2
 distribution  e2      u_block2      588        395.3   500.6   135.0   172.2
@@ -82,7 +82,7 @@ credit        c0      u_block0      1          190.7   190.7   135.3   135.3
 credit        c0      u_block1      1          345.6   345.6   135.3   135.3
 credit        c0      u_block2      1          500.6   500.6   135.3   135.3
 credit        c0      u_block3      1          655.5   655.5   135.3   135.3
-credit        c1      u_cr_station  4          207.9   225.4   175.5   188.5
+credit        c1      u_cr_station  4          209.5   236.7   176.6   193.9
 credit        c2      u_ingress     4          47.6    48.9    177.4   183.6
 ============= ======= ============= ========== ======= ======= ======= =======
 
@@ -133,19 +133,19 @@ block, and the stretch to block 0 is part of the stretch to block 3).
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 segment                       nets    M1      M2      M3      M4      M5      M6      M7
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
-pb_in to u_pb_stage1          2950    0       1308    1051    5459    4502    5651    6545
-u_pb_stage1 to u_pb_stage2    2305    0       1787    11078   9295    9705    3778    2376
-u_pb_stage2 to pb_out         2304    0       1990    2295    2872    4162    2167    4862
-u_ingress e0 to u_db_station  1306    0       22082   2326    57983   1386    12882   332
-u_db_station to u_block0 e2   1589    0       3833    4700    25447   8139    24675   10429
-u_db_station to u_block1 e2   2523    0       14080   6653    66487   13111   69982   14765
-u_db_station to u_block2 e2   3136    0       25270   7789    93589   16985   95026   18444
-u_db_station to u_block3 e2   3724    0       32428   8501    118828  20124   122691  22685
-u_block0 c0 to u_cr_station   2       0       24      37      4       0       0       0
-u_block1 c0 to u_cr_station   3       0       187     50      6       0       0       0
-u_block2 c0 to u_cr_station   4       0       206     12      69      14      76      13
-u_block3 c0 to u_cr_station   5       0       8       5       195     15      303     13
-u_cr_station to u_ingress c2  12      0       199     61      260     11      204     3
+pb_in to u_pb_stage1          2535    0       1022    306     5323    2472    6047    3644
+u_pb_stage1 to u_pb_stage2    2337    0       1567    4430    8672    6205    4108    1665
+u_pb_stage2 to pb_out         2304    0       2194    3384    3167    2212    1390    657
+u_ingress e0 to u_db_station  1278    0       26099   1298    48002   1009    17536   318
+u_db_station to u_block0 e2   1488    0       6851    5709    18983   5899    15384   2772
+u_db_station to u_block1 e2   2781    0       11749   5034    52425   9068    60606   7724
+u_db_station to u_block2 e2   4160    0       29793   8106    102324  17893   96895   16099
+u_db_station to u_block3 e2   4829    0       32756   8484    123923  22324   118539  22635
+u_block0 c0 to u_cr_station   2       0       24      24      2       0       0       0
+u_block1 c0 to u_cr_station   3       0       129     1       0       7       0       0
+u_block2 c0 to u_cr_station   6       0       18      5       82      8       186     32
+u_block3 c0 to u_cr_station   8       0       7       1       6       9       431     58
+u_cr_station to u_ingress c2  12      0       335     55      145     3       220     4
 ============================= ======= ======= ======= ======= ======= ======= ======= =======
 
 Inside the partitions the passing bus runs from ``pbf_in`` to ``pbf_out``
@@ -181,19 +181,19 @@ of rules, which serves both corners.
 ============================= ========= ======== ========
 segment                       setup SS  hold SS  hold FF
 ============================= ========= ======== ========
-pb_in to u_pb_stage1          -31.4     44.9     25.5
-u_pb_stage1 to u_pb_stage2    185.7     108.5    63.9
-u_pb_stage2 to pb_out         44.4      61.0     22.8
-u_ingress e0 to u_db_station  128.9     91.0     44.3
-u_db_station to u_block0 e2   244.3     60.9     33.7
-u_db_station to u_block1 e2   161.5     131.3    71.5
-u_db_station to u_block2 e2   45.2      208.6    116.3
-u_db_station to u_block3 e2   -36.1     243.8    142.8
-u_block0 c0 to u_cr_station   299.2     149.0    77.0
-u_block1 c0 to u_cr_station   168.5     282.1    183.2
-u_block2 c0 to u_cr_station   43.0      363.5    225.2
-u_block3 c0 to u_cr_station   -16.8     411.7    273.8
-u_cr_station to u_ingress c2  202.5     173.4    94.2
+pb_in to u_pb_stage1          7.8       46.1     21.0
+u_pb_stage1 to u_pb_stage2    127.1     108.9    64.6
+u_pb_stage2 to pb_out         30.9      68.5     42.7
+u_ingress e0 to u_db_station  90.6      112.7    47.7
+u_db_station to u_block0 e2   168.0     66.1     47.0
+u_db_station to u_block1 e2   104.0     107.9    68.6
+u_db_station to u_block2 e2   75.5      201.3    142.3
+u_db_station to u_block3 e2   26.8      266.5    180.0
+u_block0 c0 to u_cr_station   321.0     120.1    49.7
+u_block1 c0 to u_cr_station   242.8     185.5    104.8
+u_block2 c0 to u_cr_station   158.2     262.9    154.8
+u_block3 c0 to u_cr_station   108.7     307.7    192.8
+u_cr_station to u_ingress c2  227.0     198.7    110.9
 ============================= ========= ======== ========
 
 A negative figure is a miss that ``signoff/pending`` lists under

@@ -90,10 +90,14 @@ inside the partition. The estimates use these figures at SS:
 For an input the outside path is the driving register's clock-to-output
 and the wire, and the inside path is the wire to the pin register and its
 setup. For an output it is the other way round. Segment lengths come from
-the bus plan. The stations ``u_db_station`` and ``u_cr_station``, the AXI
-bridge and the top's reset stage lie together in the spine above the
-channel between blocks 0 and 1, so the configuration bus and the reset
-reach each partition over the same length as the distribution bus.
+the bus plan. The stations ``u_db_station`` and ``u_cr_station`` and the
+top's reset stage lie together in the spine above the channel between
+blocks 0 and 1, so the reset reaches each partition over the same length as
+the distribution bus. The AXI bridge stands above the channel between blocks
+1 and 2, about 270 um from block 3's configuration pins and 310 um from the
+ingress's, so the configuration bus reaches every partition over no more
+than the distribution bus's 450 um, and the block budgets below, derived for
+that length, cover it.
 
 For example, the distribution bus reaches block 3 over 450 um. Outside,
 (70 + 450 x 0.6) x 1.05 = 357 ps. Inside, (30 + 6) x 1.05 = 38 ps. The
@@ -160,14 +164,20 @@ Ingress partition
      -
      - 320
      - 160 um to ``u_db_station``, outside 132 ps, margin 409 ps
-   * - ``cr_return``, ``rst_n``, ``cfg_*`` in
+   * - ``cr_return``, ``rst_n``
      - 352
      -
-     - about 160 um from the spine's stations and bridge, outside 174 ps, margin 409 ps
+     - about 160 um from the spine's stations, outside 174 ps, margin 409 ps
+   * - ``cfg_*`` in
+     - 352
+     -
+     - about 310 um from the bridge, outside (70 + 310 x 0.6) x 1.05 = 269 ps,
+       within the budget
    * - ``cfg_*`` out
      -
      - 320
-     - as ``db_*``
+     - about 310 um to the bridge, outside (310 x 0.6 + 30) x 1.05 = 227 ps,
+       within the budget
    * - ``scan_*``
      - 320
      - 288

@@ -215,8 +215,12 @@ partition's power spread over its crossings instead, the project's IR check
 reads 1.82% on VDD and 1.79% on VSS at the 40 um pitch (``make
 top-ir-standin``, run record Top IR drop with the partitions fed at their
 crossings). On run top_71, with the partitions of block_39 and ingress_21 and
-1.16 W for the unit, the same check reads 1.33% on VDD and 1.37% on VSS,
-worst at the flops of ``u_pb_stage2``.
+1.16 W for the unit, the same check read 1.33% on VDD and 1.37% on VSS. On
+run top_79, with the planned repeaters of the spine, the partitions of
+block_39 and ingress_22 and 1.17 W for the unit, it reads 1.61% on VDD and
+1.89% on VSS, worst at the flops and clock stages of ``u_pb_stage2`` in the
+channel between blocks 2 and 3 (run record Top: planned repeaters on the
+spine and the bridge at mid-spine).
 
 Scan
 ====

@@ -38,15 +38,15 @@ mcr_top,bench_egress_beats_pct,100
 mcr_top,bench_ingress_beats_pct,100
 mcr_top,bench_workload_end_ns,587
 mcr_top,bench_workload_start_ns,318
-mcr_top,cell_area_um2,2213.78
+mcr_top,cell_area_um2,2980.75
 mcr_top,core_area_um2,152511
 mcr_top,die_area_um2,152679
 mcr_top,excepted_endpoints,0
 mcr_top,exceptions,2
-mcr_top,hold_slack_ns,-0.000243
+mcr_top,hold_slack_ns,0.00274
 mcr_top,period_ns,0.64
-mcr_top,power_mw,1168.95
-mcr_top,setup_slack_ns,-0.030444
+mcr_top,power_mw,1171.82
+mcr_top,setup_slack_ns,0.007747
 mcr_top,synth_cells,5267
 mcr_top,timed_endpoints,21108
-mcr_top,wire_length_um,651304
+mcr_top,wire_length_um,641126

@@ -210,3 +210,69 @@ passed as well, with its own 36 of 132 windows. Whether the check or the
 layout is at fault was not settled. The markers' row was added to
 ``signoff/pending`` after the run, so the run's verdict reads FAIL on drc,
 where it would read OPEN with the row. The run was not repeated.
+
+The top on the spine's repeaters
+--------------------------------
+
+The M4.W.3 markers came from the ingress's supply vias onto its staging
+register files, whose 96 nm landings the ingress's sampled windows had
+missed (run record Supply via landings on the staging register files). The
+finish stage now trims them, and the command's whole run on ingress_22
+(commit b551461) passes::
+
+    PASS  ir           2 of 2 items passed, 368 s
+    PASS  drc          3 of 3 items passed, 733 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mcr_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block's rebuilt finish stage trims nothing and gives block_41's views
+byte for byte; its GDS differs from block_41's only in the cells' time
+stamps. The command's levels check holds a partition's run to the bytes of
+its GDS, so the build keeps the GDS that block_39's whole run judged, and
+the top's GDS holds it.
+
+Run top_79 is the top with planned repeaters on the spine's long nets, the
+AXI bridge over the channel between blocks 1 and 2, and surplus hold cells
+taken out before the last repair (commit e402afe, run record Top: planned
+repeaters on the spine and the bridge at mid-spine). The command's whole run
+on it, with ``--record``, gave::
+
+    PASS  slack        36 of 36 items passed, 865 s
+    PASS  clocks       16 of 16 items passed, 1252 s
+    OPEN  ir           0 of 2 items passed, 1192 s
+            fail drop/VDD: 7.8294 % (at most 2), 54.8 mV at u_block2 (450.504, 89.625) [open: tool: ...]
+            fail drop/VSS: 8.2107 % (at most 2), 57.5 mV at u_block2 (450.504, 89.241) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 3594 s
+            note: the deck ran on 318 of the die's 1587 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed, 826 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============  ===========  =======  =========================================
+Level          Layout       Verdict  Main figures
+=============  ===========  =======  =========================================
+mcr_block      block_39     PASS     setup +1.3 ps, hold +7.4 ps, drop 0.49%
+                                     and 0.49%, 24,400 um2
+mcr_ingress    ingress_22   PASS     setup +18.9 ps, hold +9.0 ps, drop 0.42%
+                                     and 0.43%, 11,477 um2
+mcr_top        top_79       OPEN     setup +7.7 ps, hold +2.7 ps, port skew
+                                     27.8/29.0/29.3 ps at SS/TT/FF against
+                                     32 ps, 1,171.8 mW, drop 7.83% and 8.21%
+                                     (tool: row)
+=============  ===========  =======  =========================================
+
+Setup, hold, port skew at every corner, every slew, DRC, LVS, routing and
+the levels pass. The worst port register is the bridge's ``reset_n``
+register, 28 to 29 ps before the mean at each corner, so the port skew
+limit holds with 2.7 to 4.2 ps to spare at that one register. The IR rows
+stand in ``signoff/pending`` as a fault of the check; the project's check
+reads 1.61% and 1.89% on the same layout (``make top-ir-standin``). An
+earlier whole run on the same layout, made while the build held the block's
+rebuilt GDS, failed levels for that reason ("no run of its own has judged
+this GDS"), took no block power into its IR figure (3.24% and 3.48%), and
+failed its record check against top_71's figures; its other checks read as
+above. No whole ``make signoff`` on a clean checkout was made of this state.
+
+A CI run on a clean clone of commit bedee5b, with an empty HOME, passed 38
+of 38 steps in 40.8 minutes, and rebuilt the top's DEF equal to top_79's
+byte for byte, and each partition's DEF equal to the build's.

@@ -271,8 +271,26 @@ earlier whole run on the same layout, made while the build held the block's
 rebuilt GDS, failed levels for that reason ("no run of its own has judged
 this GDS"), took no block power into its IR figure (3.24% and 3.48%), and
 failed its record check against top_71's figures; its other checks read as
-above. No whole ``make signoff`` on a clean checkout was made of this state.
+above.
 
 A CI run on a clean clone of commit bedee5b, with an empty HOME, passed 38
 of 38 steps in 40.8 minutes, and rebuilt the top's DEF equal to top_79's
 byte for byte, and each partition's DEF equal to the build's.
+
+One ``make signoff`` on a clean checkout of commit b7e9b0c, with an empty
+HOME and on its own, rebuilt every level from the sources to GDS, with each
+level's DEF equal to the build's byte for byte, ran the command whole at
+each level and then the project's checks. Its 33 steps passed in 91.3
+minutes::
+
+    SIGNOFF PASS mcr_block: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcr_ingress: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mcr_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The partitions' runs there judged their own rebuilt GDS files, and the top's
+levels check passed on them. The top's record check held its figures to those
+of the whole run on top_79 (19 of 19). The IR rows read 7.83% and 8.21% as
+before, and the project's IR check 1.61% and 1.89%; flat timing, the clock
+spread, the SLVT share (9.8%) and the bus plan passed, each also on its bad
+input. The lock check reads N/A in a checkout without the reference folder
+beside it, and runs in CI.

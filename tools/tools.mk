@@ -2,6 +2,7 @@ SYNTH = gatesyn
 ROUTER = laypnr
 SIMULATOR = poppy
 EQUIVALENCE = eqcheck
+TOOL_COMMANDS = $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE)
 
 # synthesis: the script reads DESIGN, RTL_FILES, SDC, SDC_DIR, MACROS, BLACKBOXES,
 # OUT_DIR and THREADS from the environment

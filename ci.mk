@@ -11,12 +11,32 @@ LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-final top-early
 
 # checks on the routed layouts, and each one's bad input
 ROUTED_CHECKS = $(foreach l,$(LEVELS),$(l)-route-check $(l)-equivalence) flat-timing clock-spread slvt-share bus-plan-check
-BAD_INPUT_CHECKS = route-check-bad equivalence-bad flat-timing-bad clock-spread-bad slvt-share-bad bus-plan-check-bad
+BAD_INPUT_CHECKS = prerequisites-bad route-check-bad equivalence-bad flat-timing-bad clock-spread-bad slvt-share-bad bus-plan-check-bad \
+  handoff-manifest-bad layout-picture-bad
 
-CI_STEPS = test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS) \
+CI_STEPS = prerequisites test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS) \
   $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
 
-.PHONY: ci test-model signoff-lock top-early mcr_top-scan-flush
+.PHONY: ci prerequisites prerequisites-bad test-model signoff-lock top-early mcr_top-scan-flush
+
+# commands and Python packages that the steps call
+# pytest is installed where it is missing, as the landing check does. The
+# rest comes with the machine, so a missing one stops the run at its start.
+PREREQUISITE_COMMANDS = $(SIGNOFF) $(OPENROAD) $(TOOL_COMMANDS) $(PYTHON) $(PYTHON_EXE)
+prerequisites:
+	$(PYTHON) -c "import pytest" 2>/dev/null || $(PYTHON) -m pip install --quiet --disable-pip-version-check pytest
+	$(PYTHON) -c "import pytest, tkinter"
+	$(PYTHON_EXE) -c "import klayout.db, klayout.lay"
+	@for command in $(PREREQUISITE_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done; echo "prerequisites: $(PREREQUISITE_COMMANDS)"
+
+# a missing command must stop the run
+prerequisites-bad:
+	mkdir -p build
+	if $(MAKE) --no-print-directory prerequisites SIGNOFF=no-such-signoff > build/prerequisites_bad.log 2>&1; then \
+	  cat build/prerequisites_bad.log; echo "prerequisites passed a missing command"; exit 1; fi
+	grep "missing command: no-such-signoff" build/prerequisites_bad.log
 
 # every step runs, and the count closes the log
 define run_steps
@@ -37,7 +57,7 @@ ci:
 # each, one at a time, and the project's checks. Run from a clean checkout.
 # The top's IR check reads the partitions' whole runs, so it runs only here.
 SIGNOFF_JOBS = 6
-SIGNOFF_STEPS = test-model signoff-lock $(LAYOUT_STEPS) $(foreach l,$(PARTITIONS) mcr_top,whole-$(l)) \
+SIGNOFF_STEPS = prerequisites test-model signoff-lock $(LAYOUT_STEPS) $(foreach l,$(PARTITIONS) mcr_top,whole-$(l)) \
   top-ir-standin $(OWN_CHECKS) $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
 
 .PHONY: signoff

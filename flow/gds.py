@@ -61,5 +61,9 @@ for cell in layout.each_cell():
     if cell.name.startswith("VIA"):
         cell.name = f"{top.name}_{cell.name}"
 
-layout.write(args.out)
+# Fixed dates in the library and cell headers, so that a rebuild from
+# the same DEF gives the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"wrote {args.out}: {len(used)} cells")

@@ -20,9 +20,9 @@ HANDOFF_TOP_FILES = gds/mcr_top.gds=$(TOP_DIR)/final.gds netlist/mcr_top.v=$(TOP
   $(foreach report,$(TOP_REPORTS),reports/mcr_top/$(report)=$(TOP_DIR)/$(report)) \
   doc/budgets.rst=doc/budgets.rst doc/bus_plan.rst=doc/bus_plan.rst
 
-# The flat timing summary goes in only where make flat-timing has written it
-# after the last change to any level's routed netlist or parasitics. The
-# manifest script decides, and copies it.
+# The flat timing summary must be newer than every level's routed netlist and
+# parasitics. make handoff runs flat timing again where it is not, and the
+# manifest script checks it and copies it.
 HANDOFF_FLAT = reports/flat_timing_summary.txt=$(FLAT_DIR)/summary.txt
 HANDOFF_FLAT_INPUTS = $(foreach level,$(LEVELS),build/$(level)/final.v build/$(level)/final.spef)
 HANDOFF_FILES = $(foreach p,$(PARTITIONS),$(call handoff_partition_files,$(p))) $(HANDOFF_TOP_FILES)
@@ -51,7 +51,14 @@ handoff-top: $(foreach item,$(HANDOFF_TOP_FILES),$(call handoff_file,$(item)))
 
 handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --out $(HANDOFF_DIR)/manifest.txt \
-	  --optional $(HANDOFF_FLAT) $(addprefix --rests-on ,$(HANDOFF_FLAT_INPUTS)) $(HANDOFF_FILES)
+	  --report $(HANDOFF_FLAT) $(addprefix --rests-on ,$(HANDOFF_FLAT_INPUTS)) $(HANDOFF_FILES)
+
+.PHONY: handoff-flat
+handoff-flat:
+	summary=$(lastword $(subst =, ,$(HANDOFF_FLAT))); \
+	for input in $(HANDOFF_FLAT_INPUTS); do \
+	  test $$summary -nt $$input || { $(MAKE) --no-print-directory flat-timing; exit $$?; }; \
+	done
 
 # Without LEVEL on the command line, make handoff builds the unit's hand-off
 # folder. With it, the Makefile's own rule builds that partition's views only,
@@ -61,6 +68,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-partition LEVEL=mcr_ingress
 	$(MAKE) --no-print-directory handoff-partition LEVEL=mcr_block
 	$(MAKE) --no-print-directory handoff-top
+	$(MAKE) --no-print-directory handoff-flat
 	$(MAKE) --no-print-directory handoff-manifest
 endif
 
@@ -89,6 +97,11 @@ handoff-manifest-bad:
 	mkdir -p $$scratch/sdc && cp constraints/mcr_top.func.sdc $$scratch/sdc/ || exit 1; \
 	$(call manifest_bad_case,sdc/mcr_top.func.sdc=constraints/mcr_top.func.sdc \
 	  sdc/mcr_top.shift.sdc=constraints/mcr_top.shift.sdc,a folder without a view,sdc/mcr_top.shift.sdc is missing); \
+	sources=$$(mktemp -d); trap 'rm -rf "$$scratch" "$$sources"' EXIT; \
+	echo "flat timing" > $$sources/summary.txt && touch -d '+1 minute' $$sources/final.v || exit 1; \
+	$(call manifest_bad_case,sdc/mcr_top.func.sdc=constraints/mcr_top.func.sdc \
+	  --report reports/flat_timing_summary.txt=$$sources/summary.txt --rests-on $$sources/final.v, \
+	  a report older than its layout,reports/flat_timing_summary.txt: stale); \
 	cp doc/budgets.rst $$scratch/sdc/mcr_top.func.sdc || exit 1; \
 	$(call manifest_bad_case,sdc/mcr_top.func.sdc=doc/budgets.rst,an SDC without a clock,does not contain create_clock)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the hand-off folder against its sources, add the current optional reports and write the manifest."""
+"""Check the hand-off folder against its sources, add the reports made from the final layouts and write the manifest."""
 
 import argparse
 import datetime
@@ -97,10 +97,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--out", required=True, help="manifest file, inside the folder")
-    parser.add_argument("--optional", type=pair, action="append", default=[], metavar="FILE=SOURCE",
-                        help="a report that goes in only where its source is newer than every --rests-on file")
+    parser.add_argument("--report", type=pair, action="append", default=[], metavar="FILE=SOURCE",
+                        help="a report whose source must be newer than every --rests-on file")
     parser.add_argument("--rests-on", action="append", default=[], metavar="PATH",
-                        help="a file that the optional reports are made from")
+                        help="a file that the reports are made from")
     parser.add_argument("files", type=pair, nargs="+", metavar="FILE=SOURCE",
                         help="a file of the folder and the file it was copied from")
     args = parser.parse_args()
@@ -108,23 +108,21 @@ def main():
     if os.path.exists(args.out):
         os.remove(args.out)
     rows = []
-    absent = []
     errors = []
     source_digests = {}
     listed = {name for name, _ in args.files}
     entries = [(name, source, False) for name, source in args.files]
-    entries += [(name, source, True) for name, source in args.optional]
-    for name, source, optional in entries:
+    entries += [(name, source, True) for name, source in args.report]
+    for name, source, derived in entries:
         path = os.path.join(args.dir, name)
         try:
             view, level, qualifier = describe(name)
-            if optional:
+            if derived:
                 reason = stale_reason(source, args.rests_on)
                 if reason:
                     if os.path.exists(path):
                         os.remove(path)
-                    absent.append("%s: not included, since %s" % (name, reason))
-                    continue
+                    raise ManifestError("%s: stale, since %s" % (name, reason))
                 if not os.path.isfile(path) or sha256(path) != sha256(source):
                     os.makedirs(os.path.dirname(path), exist_ok=True)
                     shutil.copyfile(source, path)
@@ -168,14 +166,9 @@ def main():
              ""]
     for row in [header] + rows:
         lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)) + "  " + row[-1])
-    if absent:
-        lines.append("")
-        lines += absent
     with open(args.out, "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
-    print("handoff manifest: %d checked, %d left out, written to %s" % (len(rows), len(absent), args.out))
-    for line in absent:
-        print(line)
+    print("handoff manifest: %d checked, written to %s" % (len(rows), args.out))
     return 0
 
 

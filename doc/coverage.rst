@@ -36,21 +36,61 @@ measures every level.
 Results
 =======
 
-The figures below were measured on the RTL of commit 90f6236, with the
-testbench that includes the two additions to the ``tables`` run described
-under Unreached code.
+The figures below come from the whole sign-off runs of the final layouts of
+release 1.1: block_39 (commit 635254c), ingress_22 (commit b551461) and
+top_79 (commit e402afe), recorded in the run record Whole sign-off runs.
+Each ran the RTL and testbench of the current sources, which include the two
+additions to the ``tables`` run described under Unreached code and the later
+tests that reach the mutants that had survived. The coverage figures equal
+those first measured on the RTL of commit 90f6236.
 
-===========  ====================  ====================  ==========
-Level        Lines                 Branches              Check time
-===========  ====================  ====================  ==========
-mcr_top      926 of 926 (100%)     350 of 351 (99.7%)    376 s
-mcr_ingress  433 of 433 (100%)     138 of 139 (99.3%)    250 s
-mcr_block    346 of 346 (100%)     133 of 133 (100%)     237 s
-===========  ====================  ====================  ==========
+===========  ==========  ====================  ====================
+Level        Run         Lines                 Branches
+===========  ==========  ====================  ====================
+mcr_top      top_79      926 of 926 (100%)     350 of 351 (99.7%)
+mcr_ingress  ingress_22  433 of 433 (100%)     138 of 139 (99.3%)
+mcr_block    block_39    346 of 346 (100%)     133 of 133 (100%)
+===========  ==========  ====================  ====================
 
-The check times are wall-clock times with four cores on a shared machine.
-Most of each is the build, which takes about five minutes at the top with
-coverage, against under one minute without it.
+One ``make signoff`` on a clean checkout of commit b7e9b0c, whose RTL and
+testbench are those of the runs above, ran the whole sign-off run of every
+level again. Both partitions ended in SIGNOFF PASS and the top in SIGNOFF
+OPEN on its IR rows alone, so coverage, the mutant check and gate-level
+simulation passed at every level there too. Its run record gives the verdicts
+only, so the figures here are those of the whole runs above.
+
+Mutants
+=======
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs the twelve runs against each. A mutant is caught when
+a run fails or hangs. The bars are 85% and 70%.
+
+===========  ==========  ====================  ====================
+Level        Run         All modules           Control logic
+===========  ==========  ====================  ====================
+mcr_top      top_79      29 of 30 (96.7%)      18 of 20 (90.0%)
+mcr_ingress  ingress_22  30 of 30 (100%)       20 of 20 (100%)
+mcr_block    block_39    30 of 30 (100%)       20 of 20 (100%)
+===========  ==========  ====================  ====================
+
+Each level draws from its own RTL, and the top's draw covers the RTL of the
+whole unit. The three mutants that survive at the top are 15 (the reset value
+of ``db_enable`` bit 0 in ``mcr_ingress_issue``), 107 (``pending_index`` of
+block 3's ``mcr_block_subset`` loaded in every cycle) and 108 (the reset of
+one reference count in block 3's ``mcr_block_refcount`` lost). None of them
+changes what the ports show, and the testbench's description (Testbench,
+Known misses) gives the path that masks each.
+
+Gate-level simulation
+=====================
+
+Sign-off runs the twelve runs on the synthesized and on the routed netlist of
+each level, each from three random start states and from all ones, with the
+kit's cells and no delays. All 24 items pass at every level in the whole runs
+above. A level's own netlist runs with the other levels as RTL, so the top's
+runs take the top's netlist with the RTL of the partitions, and each
+partition's runs take that partition's netlist inside the RTL of the rest.
 
 Exclusions
 ==========
@@ -86,16 +126,18 @@ counted at the top and at the ingress, and both stay above the bar with it.
 Run time
 ========
 
-The two additions lengthen the ``tables`` run from 2,184 to 2,270 ``clk``
-cycles in Verilator, 0.3% of all runs together. Sign-off's bench check timed
-the twelve runs at the top, twice each way and alternately, at 26.2 s and
-30.8 s before and 31.3 s and 24.4 s after. The spread comes from the load of
-the shared machine and hides the change, and every run stayed under the 40 s
-that sign-off allows. All runs passed at every level after the change.
+The twelve runs take about 29,100 ``clk`` cycles together (Testbench, Runs).
+In the whole runs above, sign-off's bench check timed them at 26.9 s at the
+top, 27.8 s for the block and 23.7 s for the ingress, against the 40 s that
+sign-off allows.
 
 Not run
 =======
 
-The mutant check and the gate-level simulations have not been run since the
-testbench change. Toggle coverage is not measured, because sign-off applies
-it only to emitted Verilog and to RTL without procedures or branches.
+CI measures coverage at the top alone and runs the mutant check at every
+level on every landing. Gate-level simulation runs only in a whole sign-off
+run. No simulation with cell or wire delays was run, and no testbench run
+takes the routed netlists of the partitions and the top together. Coverage and
+mutants are measured on the RTL only. Toggle coverage is not measured,
+because sign-off applies it only to emitted Verilog and to RTL without
+procedures or branches.

@@ -58,7 +58,7 @@ ci:
 # The top's IR check reads the partitions' whole runs, so it runs only here.
 SIGNOFF_JOBS = 6
 SIGNOFF_STEPS = prerequisites test-model signoff-lock $(LAYOUT_STEPS) $(foreach l,$(PARTITIONS) mcr_top,whole-$(l)) \
-  top-ir-standin $(OWN_CHECKS) $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
+  top-ir-standin power-groups $(OWN_CHECKS) $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
 
 .PHONY: signoff
 signoff:
@@ -66,6 +66,13 @@ signoff:
 
 whole-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# power by group and cell class from the whole runs, partitions first
+.PHONY: power-groups
+power-groups:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_groups.py $(PARTITIONS) mcr_top > $(CHECKS_DIR)/power_groups.txt
+	cat $(CHECKS_DIR)/power_groups.txt
 
 test-model:
 	$(PYTHON) -m pytest -q tests

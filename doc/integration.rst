@@ -376,7 +376,9 @@ The last column names the make target of the layout or timing run that each
 view comes from. In release 1.1 every view of the block comes from run
 block_39, every view of the ingress from run ingress_22, and the top's views,
 the unit's GDS, the flat timing summary and the bus plan from run top_79 with
-those two partitions.
+those two partitions. The release's folder was built by ``make handoff`` on a
+clean checkout of commit bb63105 after ``make signoff``, which rebuilt those
+three layouts byte for byte, and its manifest checked 42 files.
 
 .. list-table::
    :header-rows: 1

@@ -294,3 +294,81 @@ before, and the project's IR check 1.61% and 1.89%; flat timing, the clock
 spread, the SLVT share (9.8%) and the bus plan passed, each also on its bad
 input. The lock check reads N/A in a checkout without the reference folder
 beside it, and runs in CI.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit bb63105. Its partition and top layouts are those of
+block_39, ingress_22 and top_79. Since that commit the GDS writers put fixed
+dates into every GDS, so a rebuild from the same DEF gives the same bytes,
+and the build no longer keeps a GDS from an earlier run.
+
+One ``make signoff`` on a clean checkout of commit bb63105, with an empty
+HOME and the locked limits beside the checkout, rebuilt every level from the
+sources to GDS, ran the command whole at each level and then the project's
+checks. Its 38 steps passed in 4,941 s (82.4 min) on 15 cores, beside one
+layout trial of four threads::
+
+    SIGNOFF PASS mcr_block: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcr_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mcr_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+=============  ===========  =======  ========  ==========================================
+Level          Layout       Verdict  Time      Main figures
+=============  ===========  =======  ========  ==========================================
+mcr_block      block_39     PASS     23 min    setup +1.3 ps, hold +7.4 ps, drop 0.49%
+                                               and 0.49%, 252.6 mW, 24,400 um2
+mcr_ingress    ingress_22   PASS     9 min     setup +18.9 ps, hold +9.0 ps, drop 0.42%
+                                               and 0.43%, 136.9 mW, 11,477 um2
+mcr_top        top_79       OPEN     36 min    setup +7.7 ps, hold +2.7 ps, port skew
+                                               29.3 ps against 32 ps, 1,171.8 mW, drop
+                                               7.83% and 8.21% (tool: row)
+=============  ===========  =======  ========  ==========================================
+
+Each level's rebuilt DEF equals the build's byte for byte, and each rebuilt
+GDS equals, byte for byte, the GDS of a CI run made on a separate clean clone
+of commit c8a46e1 an hour earlier. The lock check passed at every level. The
+record check held every level's figures to ``runs/signoff.csv`` (19 of 19),
+so the figures recorded there are those of these runs. The top's IR check
+was tried again and reads as before::
+
+    OPEN  ir           0 of 2 items passed, 882 s
+            fail drop/VDD: 7.8294 % (at most 2), 54.8 mV at u_block2 (450.504, 89.625) [open: tool: ...]
+            fail drop/VSS: 8.2107 % (at most 2), 57.5 mV at u_block2 (450.504, 89.241) [open: tool: ...]
+
+The project's checks in the same run all passed, each also on its bad input:
+the IR stand-in at 1.614% on VDD (at ``u_pb_stage2``) and 1.893% on VSS (at
+a clock balance stage beside it), against 2.0%; power by group (run record
+Power by group at each level, the same figures); the four-state check; the
+scan flush of every level; the route check and equivalence of every level;
+flat timing at +5.6 ps of setup and +4.2 ps of hold; the clock spread at
+41.3 ps at SS and 27.4 ps at FF; the SLVT share at 9.8% of 250,904 cells;
+and the bus plan.
+
+The release bars were then applied to both partitions in the same checkout,
+each in a run of its own with its own output folder, the block in 1,419 s
+and the ingress in 605 s, side by side::
+
+    signoff run signoff/mcr_block.toml --release --out build/signoff_release/mcr_block
+    PASS  slack        36 of 36 items passed, 372 s
+    PASS  drc          3 of 3 items passed, 808 s
+    PASS  ir           2 of 2 items passed, 1009 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mcr_block: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mcr_ingress.toml --release --out build/signoff_release/mcr_ingress
+    PASS  slack        36 of 36 items passed, 63 s
+    PASS  drc          3 of 3 items passed, 500 s
+    PASS  ir           2 of 2 items passed, 575 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mcr_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top had no release run, since its IR rows are open.
+
+``make handoff`` in the same checkout then built the hand-off folder in
+602 s and checked 42 files in its manifest, the flat timing summary among
+them. It rebuilt the top from its floorplan first, because the scan flush of
+``make signoff`` had written each partition's abstract again from its placed
+database, with the same bytes and a newer date. The rebuilt top's DEF and
+GDS equal those that the whole run judged, byte for byte, and flat timing
+ran again on it with the same figures.

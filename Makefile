@@ -6,7 +6,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-# threads: 8 for a block's placement, 4 for every other step
+# threads: 8 for a block's placement and routing, 4 for every other step
+# A stage's setting also holds for the stages that make builds on the way to
+# it, so in a clean build the block runs synthesis and every layout stage up
+# to its finished database with 8.
 THREADS = 4
 
 include tools/tools.mk

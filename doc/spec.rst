@@ -490,9 +490,11 @@ Power
 
 M8 and M9 carry the unit's grid. M7 straps over the partitions land on their
 M6 supply pins, and each partition has a grid on M1, M2, M5 and M6. The
-static IR-drop limit of 2.5% per rail is divided as 0.5% (3.15 mV) inside
-each partition and 2.0% (12.6 mV) in the top, since the drops of the levels
-add and the top's long M8 and M9 runs to the bumps carry most of it. SRAM
+static IR-drop limit of 2.5% per rail is divided as 0.5% (3.5 mV) inside
+each partition and 2.0% (14.0 mV) in the top, since the drops of the levels
+add and the top's long M8 and M9 runs to the bumps carry most of it. The drop
+is judged at the typical corner's supply of 0.7 V, as the sign-off command's
+check and the project's own check judge it. SRAM
 power alone is about 2.5 W/mm2 in a block (59 mW over 0.0238 mm2) and
 2.9 W/mm2 in the ingress (36 mW over 0.0125 mm2). These are estimates, since
 they rest on the macros' typical-only models. The top is fed at bump

@@ -135,3 +135,7 @@ top_76,mcr_top,5272,trial top_75 on ingress_22: finish after ECO,22749,,5.2,0.0,
 top_77,mcr_top,5272,trial bridge over channel 1: finish after ECO,20259,,3.2,0.0,5.1,0,0,2991.3,152679.0,top-spine-repeaters
 top_78,mcr_top,5272,trial clock wires cut before the balance: finish after ECO,21648,,-20.3,-1088.7,5.1,0,0,2983.8,152679.0,top-spine-repeaters
 top_79,mcr_top,5272,finish after ECO,20141,,5.6,0.0,5.1,0,0,2980.7,152679.0,top-spine-repeaters
+block_42,mcr_block,41007,trial SRAM clock gates and SLVT bus input buffers: finish after ECO,53818,0.671,3.9,0.0,0.1,0,0,9631.8,23135.8,power-sram-gates
+ingress_23,mcr_ingress,10964,trial SRAM clock gates: finish after ECO,18285,0.729,9.8,0.0,9.2,0,0,2771.0,10333.4,power-sram-gates
+top_80,mcr_top,5272,trial on block_42 and ingress_23: finish after ECO,20843,,-32.0,,5.2,0,0,2990.7,152679.0,power-sram-gates
+top_81,mcr_top,5272,trial top_80 with long clock wires cut before the routed balance: finish after ECO,20172,,-3.1,,-5.4,0,0,2955.1,152679.0,power-sram-gates

@@ -1,0 +1,539 @@
+Clock gates on the SRAM clocks
+==============================
+
+This is the first attempt at power recovery after release 1.1. The change is
+kept as ``runs/power_sram_gates.patch`` (the RTL and the two flow scripts),
+which applies to the release's sources, and the build does not take it: the
+top built on the gated partitions meets sign-off's timing groups but misses
+flat timing, and no whole sign-off run was made at any level. The run names
+below are block_42 and ingress_23 for the gated partitions, and top_80 and
+top_81 for the tops built on them.
+
+Cause
+-----
+
+The run record Power by group at each level found 706.1 mW of the unit's
+1171.8 mW (top_79) in the SRAM macros' clock pins. The kit's Liberty for the
+``fakeregfile`` and ``fakeram`` models charges 1.345 pJ on every edge of every
+macro clock pin, whether the macro is accessed or not, and no macro clock was
+gated. In block_39 the nine files of ``u_buffer_bank1`` are never written or
+read in the workload, yet each draws its full clock power. From block_39's
+``power/instances.tsv`` and ``activity/activity.tcl``::
+
+    u_buffer_bank1_word0.u_macro  fakeregfile_128x64  0.008406  0.0  0.000129  0.008535
+    u_buffer_bank1_word0.u_macro.wclk    {3.125e+09 0.5}
+    u_buffer_bank1_word0.u_macro.wen_in  {0 0}
+    u_buffer_bank0_word0.u_macro.wen_in  {2.38914e+06 0.293578}
+
+The enables of bank 0 are asserted in 29.4% of the workload's 837.12 ns, and
+the subset table's ``ce_in`` in 7.6%, while their clock pins toggle in every
+cycle.
+
+Change
+------
+
+Each SRAM wrapper now drives every macro clock pin from its own clock gate
+(``mcr_clock_gate``, an ``ICGx1_ASAP7_75t_L`` with SE on ``scan_en``):
+
+==================  =====================  ================  ==================
+Wrapper             Macro pin              Gate              Enable
+==================  =====================  ================  ==================
+``mcr_rf_128x64``   ``wclk``               ``u_write_gate``  ``write``
+``mcr_rf_128x64``   ``rclk``               ``u_read_gate``   ``read``
+``mcr_rf_64x64``    ``wclk``               ``u_write_gate``  ``write``
+``mcr_rf_64x64``    ``rclk``               ``u_read_gate``   ``read``
+``mcr_ram_256x64``  ``clk``                ``u_macro_gate``  ``enable``
+==================  =====================  ================  ==================
+
+Every wrapper has a ``scan_en`` input, connected in ``mcr_block``,
+``mcr_block_subset``, ``mcr_ingress``, ``mcr_ingress_staging`` and
+``mcr_ingress_group_table``. A block gains 37 gates (two for each of the 18
+buffer files and one for the subset table), and the ingress gains 20 (two for
+each of the 8 staging files and one for each of the 4 group table macros). The
+output register beside each macro stays on the free clock.
+
+The function at the ports is unchanged. The register file models write only
+when ``wen_in`` is high at the ``wclk`` edge and update ``rdata_out`` only when
+``ren_in`` is high at the ``rclk`` edge, so a ``wclk`` edge with ``wen_in`` low
+or an ``rclk`` edge with ``ren_in`` low changes nothing. The 256x64 model
+writes only with ``ce_in`` and ``we_in`` and updates ``rd_out`` only with
+``ce_in`` and not ``we_in``, so an edge with ``ce_in`` low changes nothing
+either. Each gate is opened by exactly the enable that the model samples, so
+the gate removes only edges that the model ignores. The macro's read data is
+held while the gate is closed, and the free-running output register copies the
+same value again. In ``shift`` the gates are open (SE high), as the macro
+clocks were before.
+
+Function
+--------
+
+``signoff run signoff/NAME.toml -j 4 --only lock,design,bench`` passed at every
+level, each with its own output folder, all twelve testbench runs included:
+
+===============  ======  ======  =====  ===================  ==================
+Level            lock    design  bench  ingress_beats_pct    egress_beats_pct
+===============  ======  ======  =====  ===================  ==================
+``mcr_block``    PASS    PASS    PASS   100                  100
+``mcr_ingress``  PASS    PASS    PASS   100                  100
+``mcr_top``      PASS    PASS    PASS   100                  100
+===============  ======  ======  =====  ===================  ==================
+
+The workload ran from 318 ns to 587 ns (``bench_cycles`` 1308), as before.
+The block's mutants check (``--only mutants``) caught 30 of 30 mutants over
+all modules and 20 of 20 in control logic, as block_39 did.
+
+Layout of the block
+-------------------
+
+``make mcr_block-place``, then ``make mcr_block-finish`` and
+``make mcr_block-gds``, rebuilt the block from the RTL of commit abf5132 with
+the unchanged flow (``THREADS=4``). The ingress was rebuilt the same way. The
+"after" figures below are from these layouts. Synthesis gave 41,007 cells with
+15,190 registers (block_39's netlist 41,096). After detailed placement the
+worst setup path at SS is the same queue drop counter (``u_queues.dropped[9]``
+to ``u_queues.full_drops[4]``) as on the layout before the change:
+
+==========================  ===========  ========
+Figure (``make report``)    Before       After
+==========================  ===========  ========
+worst setup at SS (ps)      +18.0        +17.4
+worst hold at SS (ps)       +8.7         +9.2
+cells                       50,561       49,953
+utilization                 0.641        0.637
+SLVT share                  6.3%         4.2%
+global route overflow       0            0
+==========================  ===========  ========
+
+"Before" is ``flow/report.tcl`` run on the placed database of the layout that
+was current before the change, in a separate output folder. Since placement
+timing was as before, the block went on through the clock tree, routing and
+finishing.
+
+The gates' enables come from registers through one AND level and repair
+buffers. At placement, with ideal clocks, the worst gating setup slack of the
+37 new gates is +188.0 ps and the worst gating hold +123.8 ps. On the routed
+block with the router's extraction, where each gate's clock pin lies about
+100 ps earlier in the tree than the registers that launch its enable, the
+worst gating setup at SS is +58.6 ps (the subset table's gate, whose enable
+``lookup || pending`` has more logic) and the worst gating hold +106.8 ps at
+FF. The macros' input pins keep their hold: the worst is +17.0 ps at FF
+(+13.9 ps on the layout before the change) and +67.2 ps at SS, with the
+Liberty's hold requirement included.
+
+Power
+-----
+
+The block's power was read with sign-off's own power check on the routed
+layout (``signoff run signoff/mcr_block.toml -j 4 --only power``), with the
+workload's activity from the final netlist and the extracted parasitics, as in
+a whole run. Before is block_39.
+
+=================  ==============  =============  =========
+Group              block_39 (mW)   after (mW)     Change
+=================  ==============  =============  =========
+clock network      11.84           11.64          -0.20
+registers          13.56           13.52          -0.04
+logic and buffers  9.60            9.43           -0.17
+macros             217.57          84.65          -132.92
+total              252.57          119.25         -133.33
+=================  ==============  =============  =========
+
+By macro, with the Liberty power of each instance (the added 3 or 5 mW left
+out) and the edges a nanosecond on each of its clock pins:
+
+====================  =====  ===============  ==============  ===============  ==============
+Macros                Count  Edges/ns before  Edges/ns after  Before (mW)      After (mW)
+====================  =====  ===============  ==============  ===============  ==============
+``u_buffer_bank0_*``  9      3.125            0.917           8.567 to 8.612   2.667 to 2.681
+``u_buffer_bank1_*``  9      3.125            0               8.535            0.129
+``u_subset_table``    1      3.125            0.239           4.335            0.454
+====================  =====  ===============  ==============  ===============  ==============
+
+The idle bank 1 is left with its leakage, bank 0 pays for its clock edges only
+in the cycles that write or read, and the subset table only in lookup and
+table cycles. The clock gates' class grew by 0.40 mW (1,536 to 1,573 gates)
+and the tree buffers' fell by 0.59 mW (433 to 488 buffers, smaller on
+average), so the clock network changed by -0.20 mW.
+
+Sign-off's power check cannot read the saving before routing. A copy of the
+block's configuration outside the repository, whose ``files.def`` named the
+placed DEF, stopped with::
+
+    ERROR power        0 of 1 items passed, 318 s
+            error run: extraction found no routed net
+
+The check extracts parasitics from routed wires, so the routed block is the
+first layout that it can read.
+
+The ingress was laid out the same way (``make mcr_ingress-finish``) and read by
+the same check (``signoff run signoff/mcr_ingress.toml -j 4 --only power``).
+Before is ingress_22.
+
+=================  ==============  =============  =========
+Group              ingress_22 mW   after (mW)     Change
+=================  ==============  =============  =========
+clock network      3.15            2.70           -0.45
+registers          6.74            6.70           -0.04
+logic and buffers  5.07            5.37           +0.30
+macros             121.95          57.94          -64.01
+total              136.91          72.71          -64.20
+=================  ==============  =============  =========
+
+======================  =====  ===============  ==============  ===============  ==============
+Macros                  Count  Edges/ns before  Edges/ns after  Before (mW)      After (mW)
+======================  =====  ===============  ==============  ===============  ==============
+``u_staging`` files     8      3.125            0.917           8.548 to 8.617   2.610 to 2.679
+group table macro 0     1      3.125            0.239           4.336            0.455
+group table macros 1-3  3      3.125            0               4.332            0.129
+======================  =====  ===============  ==============  ===============  ==============
+
+The tables were printed by::
+
+    python3 scripts/power_groups.py --build DIR mcr_block=RUN mcr_ingress=RUN
+
+with ``DIR`` holding the two power runs under the level names, and with
+``--build build/signoff`` for block_39 and ingress_22.
+
+The unit
+--------
+
+No top power run was made. The top counts each partition with its own run's power
+and adds its own cells, 24.62 mW in top_79, which this change does not touch.
+From the two power runs above:
+
+==================  =========  ==========  =========
+Part                Before mW  After mW    Change
+==================  =========  ==========  =========
+4 blocks            1010.29    476.98      -533.31
+ingress             136.91     72.71       -64.20
+top's own cells     24.62      24.62       0
+unit                1171.82    574.31      -597.51
+==================  =========  ==========  =========
+
+The projected unit is 49.0% of top_79's figure, against the goal of 85%
+(996.0 mW). Every SRAM figure rests on the kit's typical-only models and on
+the specification's added estimates, and is an estimate. The saving holds for
+this workload, in which bank 1 and group table macros 1 to 3 stay idle and
+bank 0 and the staging files are accessed in 29.4% of the cycles. Traffic
+that uses both banks or every group table macro saves less.
+
+Timing at sign-off
+------------------
+
+The routed block was read by
+``signoff run signoff/mcr_block.toml -j 4 --only slack,electrical,clocks,routing,placement,macros,grid``.
+Placement, grid, macros, electrical, clocks and routing passed. Slack failed
+at SS in ``func``::
+
+    FAIL  slack        35 of 36 items passed, 270 s
+            fail setup/func/SS: -0.004197 ns (at least 0), db_data[247] to u_write.bus_data[247]$_DFF_P_/D; 2 of 33442 endpoints miss, by 0.005141 ns in all
+
+==========================  ============  ============
+Figure                      block_39      after
+==========================  ============  ============
+setup at SS (ps)            +1.3          -4.2
+hold at SS (ps)             +15.8         +17.3
+hold at FF (ps)             +7.4          +0.1
+clock latency (ps)          248.7         273.5
+clock skew (ps)             25.3          26.3
+port register skew (ps)     13.1          17.9
+clock pin slew at TT (ps)   44.4          37.6
+placed cells                53,306        53,818
+utilization                 67.1%         67.1%
+==========================  ============  ============
+
+Both failing endpoints (``u_write.bus_data[247]`` at -4.2 ps and
+``u_write.bus_data[252]`` at -0.9 ps) are distribution bus inputs, each with a
+hold cell and an input buffer ahead of its register. The worst setup and hold
+paths of block_39 are the same group (``db_data[51]`` at +1.3 ps, ``db_data[16]``
+at +7.4 ps of hold), and no failing path touches a clock gate or a macro. The
+change of netlist moved placement enough to tip two of these near-zero paths.
+The clock latency grew by 24.8 ps, which the top's tree must take up when the
+top is balanced to the new block.
+
+The routed ingress passed the same seven checks
+(``signoff run signoff/mcr_ingress.toml -j 4 --only slack,electrical,clocks,routing,placement,macros,grid``):
+
+==========================  ============  ============
+Figure                      ingress_22    after
+==========================  ============  ============
+setup (ps)                  +18.9         +9.8
+hold (ps)                   +9.0          +9.2
+clock latency (ps)          213.6         212.4
+clock skew (ps)             28.2          25.3
+port register skew (ps)     10.0          9.8
+clock pin slew at TT (ps)   29.1          28.2
+placed cells                17,538        18,285
+utilization                 72.2%         72.9%
+==========================  ============  ============
+
+The ingress's worst setup path is now the multicast ingress input
+``mci_data[93]`` into ``u_receive.beat_data[93]``.
+
+The gated macro clocks themselves met every check read here:
+
+=============================================  ==========  ============
+Check (router's timer, own extraction)         block       ingress
+=============================================  ==========  ============
+gate enable setup at SS                        +58.6 ps    +71.0 ps
+gate enable hold at FF                         +106.8 ps   +95.1 ps
+macro input pin hold at FF                     +17.0 ps    +17.1 ps
+macro input pin hold at FF, before the change  +13.9 ps    +15.7 ps
+worst macro clock pin slew at TT               23.7 ps     20.2 ps
+worst macro clock pin slew at TT, before       22.7 ps     20.4 ps
+=============================================  ==========  ============
+
+These were read by short scripts of the router's timer on each level's
+``12_finish.odb`` with its ``final.spef``. They are not part of the project,
+and sign-off's clocks check counts only register clock pins.
+
+Setup on the distribution bus inputs
+------------------------------------
+
+The layouts above were built with ``THREADS=4`` on make's command line. Both
+levels were rebuilt from an empty build folder by ``make mcr_ingress-handoff``
+and ``make mcr_block-handoff`` with the Makefile's own thread counts. Each
+gave a ``final.def`` and ``final.gds`` equal byte for byte to the layout built
+at 4 threads, so the judgements above hold for the layout that a clean
+checkout builds. Note that make passes a target's thread count on to the
+stages that it builds first, so from an empty folder every stage of the block,
+synthesis included, ran at 8 threads, and every stage of the ingress at 4.
+
+The failing path in sign-off's ``timing/func/SS/setup.rpt`` (block before the
+swap), in ns::
+
+                                  0.4480    0.7404 ^ input external delay
+         1    2.0896    0.0176    0.0068    0.7473 ^ db_data[247] (in)
+         1    0.9706    0.0103    0.0187    0.7659 ^ hold19565/Y (BUFx2_ASAP7_75t_SL)
+         1   20.4549    0.1357    0.0650    0.8309 ^ input3298/Y (BUFx2_ASAP7_75t_L)
+                        0.1441    0.0190    0.8499 ^ u_write.bus_data[247]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                           -0.0042   slack (VIOLATED)
+
+The register stands at x = 64.7 um, about 50 um west of its pin
+(x = 109.6 um), as in block_39 (65.4 um). The port buffer, an LVT BUFx2 at
+the pin, drives that wire with a 136 ps slew. The flow's own final report read
+the same path at -6.7 ps, 2.5 ps below sign-off, so the ECO saw the miss and
+did not correlate it away. Its SLVT register swap (late input registers) was
+refused because hold at FF fell to 3.8 ps, under the 8 ps hold margin, and
+the repair stopped with ``RSZ-0062`` (unable to repair all setup
+violations). The clock latency grew by 24.8 ps
+with the macro clock gates, and an input budget counted from the mean
+arrival loses about a tenth of the latency to the 5% derates on both clock
+paths, so every bus input lost about 2.5 ps against block_39.
+
+Each swap was tried on the routed block with the router's timer and the final
+parasitics (bit 247):
+
+=================================  ===========  ===========
+Swap                               setup at SS  hold at FF
+=================================  ===========  ===========
+none                               -6.6 ps      +9.3 ps
+register to SLVT                   +0.4 ps      +3.8 ps
+``input3298`` to BUFx2 SLVT        +6.6 ps      +6.4 ps
+``input3298`` to BUFx3 LVT         +15.6 ps     +2.0 ps
+``input3298`` to BUFx4 LVT         +16.7 ps     +4.5 ps
+=================================  ===========  ===========
+
+The SLVT twin of the port buffer keeps its footprint and its wires, and
+leaves hold at FF above the 0.7 ps by which the flow's hold on these inputs
+read above sign-off's (``db_data[16]``, +0.8 ps in the flow and +0.1 ps in
+sign-off). The ECO (``flow/eco.tcl``, slow input buffers) therefore gives each
+LVT buffer on an input path under the setup margin its SLVT twin, longest
+stage first, until setup reaches the margin, and keeps a swap only if setup
+improves and hold stays 2 ps above zero at every corner. Only the block sets
+``rebalance_hold``, so the ingress's flow is unchanged. On the block it took
+seven buffers (``input3135``, ``input3297``, ``input3298``, ``input3304``,
+``input3305``, ``hold27037``, ``hold27919``), and the final DEF differs from
+the one before in these seven cells only. SLVT cells rose by seven.
+
+The block was rebuilt from its routed database (``make mcr_block-handoff``)
+and read by
+``signoff run signoff/mcr_block.toml -j 4 --only slack,electrical,clocks,routing,placement,macros,grid --out build/so_block_layout8``.
+Every group passed::
+
+    PASS  electrical   13 of 13 items passed, 281 s
+    PASS  slack        36 of 36 items passed, 281 s
+    PASS  clocks       10 of 10 items passed, 1189 s
+    figures: ... setup_slack_ns=0.003908 hold_slack_ns=0.000127
+
+=============================  ===============  ===============
+Figure (sign-off)              before the swap  after the swap
+=============================  ===============  ===============
+setup at SS (ps)               -4.2             +3.9
+``db_data[247]`` setup at SS   -4.2             +18.8
+hold at SS (ps)                +17.3            +17.3
+hold at FF (ps)                +0.1             +0.1
+clock latency (ps)             273.5            273.5
+port register skew (ps)        17.9             17.9
+clock pin slew at TT (ps)      37.6             37.6
+placed cells                   53,818           53,818
+=============================  ===============  ===============
+
+The worst setup path is now ``db_data[120]`` into ``u_write.bus_data[120]``
+at +3.9 ps, which the flow read above its 5 ps margin and left alone, as on
+the layout before the swap. The worst hold is still ``db_data[16]`` at FF
+(+0.1 ps). With the router's timer, bits 252 and 253 went from -0.6 and
++0.4 ps of setup to +9.1 and +10.3 ps, with +5.2 and +5.5 ps of hold at FF.
+
+The ingress was rebuilt with the changed ECO (``make mcr_ingress-handoff``),
+gave the same ``final.def`` and ``final.gds`` again, and passed the seven
+groups in ``build/so_ingress_layout8`` with setup +9.8 ps and hold +9.2 ps.
+
+Sign-off's power check was run again on both final layouts
+(``signoff run signoff/NAME.toml -j 4 --only power``, in
+``build/so_block_power8`` and ``build/so_ingress_power8``). Both passed and
+gave the figures of the Power section again, 119.25 mW for the block and
+72.71 mW for the ingress, with the same values in every group of
+``scripts/power_groups.py``. The seven SLVT buffers change no figure at this
+precision.
+
+The flow's route check (``make mcr_block-route-check``) fails on the block::
+
+    LISTED hold/FF    worst slack -2.2 ps at pbf_out[575] (final_hold.fast.rpt), pending as flow.mcr_block.hold/FF
+    FAIL   hold/SS    worst slack -9.2 ps at pbf_out[575] (final_hold.slow.rpt), not listed as flow.mcr_block.hold/SS
+    LISTED setup/SS   worst slack -15.1 ps at pbf_out[151] (final_timing.rpt), pending as flow.mcr_block.setup/SS
+
+All three are the feedthrough, which the ECO leaves out of its repair, and the
+same figures stand in the reports of the layout before the swap. Sign-off
+meets the feedthrough on both. No feedthrough path is among its five worst
+setup paths at SS (the fifth is +18.8 ps), and hold at SS is +17.3 ps on every
+path. The pending rows of
+the block still give block_39's figures (-1.0 ps and -0.5 ps), and no row
+lists hold at SS, so CI's route check fails on this layout until the rows are
+brought up to date. The ingress's route check passes with its three rows
+listed.
+
+The top on the gated partitions
+-------------------------------
+
+``make top-final`` rebuilt the top from synthesis on the two final partition
+layouts above (their LEF, Liberty views and GDS), with the Makefile's own
+thread count (4), as run top_80. Every stage ran in 5 min 8 s (clock tree
+21 s, detailed route 2 min 30 s, last repair 29 s, GDS 70 s). Top_81 is
+top_80 with the change below, from its detailed route on, in 4 min 15 s.
+
+Top_80 missed setup at SS by 32.0 ps in the flow's final report and by
+32.7 ps on 55 endpoints at sign-off. The worst paths in the flow's report are
+the bridge's answer from block 3, block 3's credit return into
+``u_cr_station`` and ``u_pb_stage2`` into ``pb_out``. From
+``final_setup.rpt``::
+
+                      460.2  460.2   clock network delay (propagated)
+     1   23.0  109.7  467.9  928.1 v u_block3/cfg_rdata[13] (mcr_block)
+     ...
+                      614.0 1254.0   clock network delay (propagated)
+                            1233.2   data required time
+                             -32.0   slack (VIOLATED)
+
+The same path had 104.5 ps of setup on top_79. The block's latency rose from
+244.3 to 269.2 ps in its slow view (at a 20 ps slew), and the tree builder,
+which meets each partition pin early by that latency, gave a deeper tree
+(16 levels against 15, latency 309.9 to 651.7 ps against 268.9 to 551.3 ps).
+After the balance on the routed trees the ends still lay within 34 ps of each
+other, so the miss came from the last repair. Its cut of clock wires over 200 um found a 214 um trunk wire
+from ``clkbuf_2_0_0_clk`` into the east half of the tree, which top_79's tree
+did not have, and the buffer put in after the balance made that half later.
+Each end's arrival (register mean or partition pin plus its view's latency,
+as the balance counts it) at SS:
+
+==============================  ==================  ===============
+End                             after the balance   final (top_80)
+==============================  ==================  ===============
+``u_ingress``                   691.0 ps            679.5 ps
+``u_block0``                    706.3 ps            691.1 ps
+``u_block3``                    693.9 ps            729.1 ps
+leaves of ``u_pb_stage2``       684 to 686 ps       720 to 746 ps
+==============================  ==================  ===============
+
+Block 3's end moved 35 ps later and the leaves of ``u_pb_stage2`` up to
+60 ps later, while the west ends moved about 15 ps earlier. Against top_79,
+``u_pb_stage2`` is clocked 55 ps later relative to the register from which
+the output budget is counted.
+
+The detailed route stage (``flow/top/detail_route.tcl``) now cuts the long
+clock wires just before it balances the routed trees again, so the balance
+counts the cut. The last repair found no more such wires in top_81. Its ends
+lie from 682.0 to 726.7 ps, with blocks 2 and 3 at 707.1 and 709.3 ps.
+
+Figures
+~~~~~~~
+
+Sign-off's figures come from
+``signoff run signoff/mcr_top.toml -j 4 --only slack,clocks,electrical,routing,placement,macros,grid``
+(``--out build/so_top_layout`` for top_80, ``build/so_top_layout81`` for
+top_81), and top_79's from its whole run. Flat timing is ``make flat-timing``
+and the spread ``make clock-spread``, each on the layout of its column.
+
+================================  ===========  ===========  ===========
+Figure                            top_79       top_80       top_81
+================================  ===========  ===========  ===========
+flow setup at SS (ps)             +5.6         -32.0        -3.1
+flow hold (ps)                    +5.1         +5.2         -5.4
+sign-off setup at SS (ps)         +7.7         -32.7        +0.6
+sign-off hold at FF (ps)          +2.7         +1.1         +0.8
+sign-off hold at SS (ps)          +17.7        +15.5        +1.1
+sign-off port skew (ps)           29.3         27.3         18.5
+sign-off clock latency (ps)       572.5        667.1        662.6
+sign-off clock skew (ps)          42.6         44.8         36.6
+flat setup at SS (ps)             +5.6         -30.0        -9.6
+flat hold at FF (ps)              +4.2         +5.2         +0.7
+clock spread SS / FF (ps)         41.3 / 27.4  81.6 / 80.8  59.3 / 60.9
+top cells                         20,141       20,842       20,171
+router markers                    0            0            0
+================================  ===========  ===========  ===========
+
+Sign-off passed all seven groups on top_81::
+
+    PASS  slack        36 of 36 items passed, 241 s
+    PASS  routing      6 of 6 items passed, 623 s
+    figures: ... setup_slack_ns=0.000626 hold_slack_ns=0.000809
+
+Its worst setup is ``pb_in[151]`` into ``u_pb_stage1`` (+0.6 ps) and its
+worst hold ``pb_in[30]`` into ``u_pb_stage1`` at FF (+0.8 ps). On top_80
+sign-off failed slack alone::
+
+    fail setup/func/SS: -0.032666 ns (at least 0), u_block3/cfg_rdata[13] to u_axi_bridge.u_core.answer_rdata[13]$_DFFE_PP_/D; 55 of 7838 endpoints miss, by 0.4914 ns in all
+
+The top's latency stays about 90 ps above top_79's, since the tree builder
+meets the later partition pins at the cost of the top's own registers.
+Every input budget loses about a tenth of that latency to the 5% derates, and
+the first passing-bus segment has the least margin, so it now binds.
+
+Not met or not run
+~~~~~~~~~~~~~~~~~~
+
+- Flat timing of top_81 misses setup at SS by 9.6 ps on 26 endpoints, all
+  ``pb_in`` into ``u_pb_stage1``, where sign-off reads +0.6 ps. Flat timing
+  counts the input budget from the mean arrival of every register, the
+  partitions' included (714.3 ps at SS), which lies later than the top's own
+  (669.2 ps). Flat hold at FF inside block 3 fell from 9.2 to 0.7 ps. The
+  flow's own report reads -3.1 ps of setup and -5.4 ps of hold at SS on the
+  same inputs.
+- Sign-off's power check was not run on the top, because flat timing does
+  not pass. It needs each partition's own power run in
+  ``build/signoff/mcr_block`` and ``build/signoff/mcr_ingress``
+  (``report.json``), and neither exists in this build folder.
+- No other check was run on top_80 or top_81. Each change was judged on one
+  layout, and the tree builder's result moves by tens of picoseconds with
+  any change ahead of it.
+
+Not run or not met
+------------------
+
+- The block's route check fails on the feedthrough's hold at SS (-9.2 ps in
+  the flow's report), which no pending row lists, and its two listed rows
+  still give block_39's figures. Hold at FF on the distribution bus inputs is
+  +0.1 ps in sign-off, so the next change on these inputs has no hold to
+  spare. The swapped inputs keep 5.2 to 6.4 ps of hold at FF in the flow,
+  under its 8 ps hold margin but above the 2 ps guard of the swap.
+- No whole sign-off run was made at any level. The top's figures on the
+  gated partitions are those of the section above.
+  Coverage, gate-level simulation, equivalence, ``rtl``, structure,
+  crossings, antenna, IR, DRC and LVS were not run on the new layouts, nor
+  mutants at the ingress and the top. The project's scan flush and
+  four-state reset simulation were not run either.
+- The unit's figure is a projection from the two partitions' power runs and
+  top_79's own cells, not a top run.
+- The specification and integration notes do not yet describe the macro
+  clock gates, and their SRAM power figures (per instance, the IR basis) still
+  give the ungated values.

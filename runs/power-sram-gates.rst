@@ -2,12 +2,12 @@ Clock gates on the SRAM clocks
 ==============================
 
 This is the first attempt at power recovery after release 1.1. The change is
-kept as ``runs/power_sram_gates.patch`` (the RTL and the two flow scripts),
+kept as ``runs/power_sram_gates.patch`` (the RTL and two flow scripts),
 which applies to the release's sources, and the build does not take it: the
 top built on the gated partitions meets sign-off's timing groups but misses
 flat timing, and no whole sign-off run was made at any level. The run names
-below are block_42 and ingress_23 for the gated partitions, and top_80 and
-top_81 for the tops built on them.
+below are block_42 and ingress_23 for the gated partitions, and top_80 to
+top_83 for the tops built on them.
 
 Cause
 -----
@@ -499,23 +499,121 @@ meets the later partition pins at the cost of the top's own registers.
 Every input budget loses about a tenth of that latency to the 5% derates, and
 the first passing-bus segment has the least margin, so it now binds.
 
+The passing bus inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every failing endpoint of flat timing on top_81 is a ``u_pb_stage1``
+register, and the failing bits share their clock leaves. After the balance on
+the routed trees the leaves of ``u_pb_stage1`` end from 693 to 725 ps at SS,
+as the balance counts them, in four groups (flow's report on top_81):
+
+==========================  ==========  ============  ====================
+Leaves                      End (ps)    Worst bits    Flow's worst slack
+==========================  ==========  ============  ====================
+27 to 31 and 33             693 to 694  151, 16, 74   setup -3.1 to +3.4
+47 and 52                   699         553           setup +3.7
+35 to 46                    704 to 709  300           setup +32.3
+23 to 26, 32, 34, 48 to 51  717 to 725  492, 30       hold -5.4 and +4.5
+==========================  ==========  ============  ====================
+
+Setup is short on the early leaves and hold on the late ones, so the spread
+of the stage's own leaves sets both ends of the window. The top's part of
+each path is only the port buffer, already an SLVT BUFx6f, and a 5.4 fF net
+from the block's feedthrough pin to the register, 33 um away. The rest of the
+42.3 fF that the block's feedthrough buffer drives, with a 206 ps slew at the
+register, lies inside the block, so a repeater at the top cannot mend it. The
+same spread stood after the detailed route stage, before the last repair.
+
+Two changes to the detailed route stage were tried, each rebuilt from the
+clock tree database of top_81 with ``make top-final`` at the Makefile's
+thread count:
+
+- top_82: a second round of the balance on the routed trees, on the
+  extracted wires of the first. It added 94 stages to the 151 of the first
+  round. The ends went from 717.6 to 746.8 ps, every end later, so the
+  latency rose again.
+- top_83: each leaf of ``u_pb_stage1`` that ends a full step (20 ps) or more
+  before the latest leaf of the stage gets one stage for each such step,
+  read on the extracted routes after the balance. That put one stage on
+  each of the nine leaves at 693 to 705 ps and left the other 29 leaves and
+  every other end as they were. A leaf counts to the stage by its first
+  register, so leaf 53 (694 ps), which clocks bits 556 and 574 beside
+  station registers, got no stage.
+
+=================================  ===========  ===========  ===========
+Figure                             top_81       top_82       top_83
+=================================  ===========  ===========  ===========
+flow setup at SS (ps)              -3.1         -10.7        +1.7
+flow hold (ps)                     -5.4         +5.1         +5.1
+flat setup at SS (ps)              -9.6         -36.9        -4.4
+flat failing endpoints             26           478          21
+flat hold at SS (ps)               +6.3         +1.7         +18.2
+flat hold at FF (ps)               +0.7         +5.2         +0.9
+flat mean clk arrival at SS (ps)   669.9        706.9        669.8
+sign-off setup at SS (ps)          +0.6         not run      +0.4
+sign-off hold at SS (ps)           +1.1         not run      +15.0
+sign-off hold at FF (ps)           +0.8         not run      +1.5
+sign-off clock latency (ps)        662.6        not run      664.2
+sign-off clock skew (ps)           36.6         not run      43.3
+sign-off port skew (ps)            18.5         not run      23.5
+top cells                          20,171       21,459       20,208
+router markers                     0            0            0
+=================================  ===========  ===========  ===========
+
+Flat figures are from ``make flat-timing FLAT_DIR=build/flat_top81`` (and
+``flat_top82``, ``flat_top83``), the flow's from ``final_figures.txt`` and its
+reports, and sign-off's from
+``signoff run signoff/mcr_top.toml -j 4 --only slack,clocks,electrical``
+(``--out build/so_top_layout83``). Top_82 was judged by the flow and flat
+timing alone and then dropped, since both got worse. The flow's detailed
+route stage keeps the change of top_83.
+
+On top_83 sign-off passed::
+
+    PASS  slack        36 of 36 items passed, 195 s
+    PASS  electrical   13 of 13 items passed, 195 s
+    PASS  clocks       16 of 16 items passed, 361 s
+    figures: period_ns=0.64 setup_slack_ns=0.000412 hold_slack_ns=0.001491
+
+Sign-off's worst setup is now ``axi_rst_n`` into
+``u_axi_bridge.u_core.reset_n`` at +0.4 ps, a path that the change does not
+touch (+0.9 ps on top_81), and then ``pb_in[488]`` at +3.1 ps. Its worst hold
+is ``pb_in[30]`` at FF (+1.5 ps).
+
+Flat timing still misses setup at SS by 4.4 ps on 21 endpoints. The worst is
+``pb_in[488]`` on a late leaf, behind a hold cell at the port (HB3xp67,
+42.1 ps), from flat timing's ``func.SS/setup.rpt``::
+
+                      715.7  715.7   clock network delay (propagated)
+                      320.0 1035.7 ^ input external delay
+     1    0.4   18.6   42.1 1080.2 ^ hold24638/Y (HB3xp67_ASAP7_75t_L)
+     1   39.7   79.9   42.3 1180.8 ^ u_block0/_65428_/Y (BUFx6f_ASAP7_75t_SL)
+               138.3   40.9 1221.7 ^ u_pb_stage1.data_out[488]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              -4.4   slack (VIOLATED)
+
+These bits need their hold cell at FF and lose setup at SS to the later
+budget reference of flat timing (715.7 ps against the flow's 709.4 ps), so
+the window on the late leaves is now the limit. Flat hold at FF inside
+block 3 is +3.1 ps (0.7 ps on top_81).
+
 Not met or not run
 ~~~~~~~~~~~~~~~~~~
 
-- Flat timing of top_81 misses setup at SS by 9.6 ps on 26 endpoints, all
-  ``pb_in`` into ``u_pb_stage1``, where sign-off reads +0.6 ps. Flat timing
-  counts the input budget from the mean arrival of every register, the
-  partitions' included (714.3 ps at SS), which lies later than the top's own
-  (669.2 ps). Flat hold at FF inside block 3 fell from 9.2 to 0.7 ps. The
-  flow's own report reads -3.1 ps of setup and -5.4 ps of hold at SS on the
-  same inputs.
+- Flat timing of top_83 misses setup at SS by 4.4 ps on 21 endpoints, all
+  ``pb_in`` into ``u_pb_stage1`` (top_81 9.6 ps on 26), where sign-off reads
+  +3.1 ps. Flat timing counts the input budget from the mean arrival of every
+  register, the partitions' included, which lies later than the top's own.
+  Two changes were tried (top_82 and top_83 above), and neither the top's
+  tree depth nor the block's latency was changed.
 - Sign-off's power check was not run on the top, because flat timing does
   not pass. It needs each partition's own power run in
   ``build/signoff/mcr_block`` and ``build/signoff/mcr_ingress``
   (``report.json``), and neither exists in this build folder.
-- No other check was run on top_80 or top_81. Each change was judged on one
-  layout, and the tree builder's result moves by tens of picoseconds with
-  any change ahead of it.
+- No other check was run on top_80, top_81 or top_83, and none at all on
+  top_82. The route check, clock spread, routing, placement, macros and grid
+  were not run on top_83. Each change was judged on one layout, and the
+  tree builder's result moves by tens of picoseconds with any change ahead
+  of it.
 
 Not run or not met
 ------------------

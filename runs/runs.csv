@@ -139,3 +139,5 @@ block_42,mcr_block,41007,trial SRAM clock gates and SLVT bus input buffers: fini
 ingress_23,mcr_ingress,10964,trial SRAM clock gates: finish after ECO,18285,0.729,9.8,0.0,9.2,0,0,2771.0,10333.4,power-sram-gates
 top_80,mcr_top,5272,trial on block_42 and ingress_23: finish after ECO,20843,,-32.0,,5.2,0,0,2990.7,152679.0,power-sram-gates
 top_81,mcr_top,5272,trial top_80 with long clock wires cut before the routed balance: finish after ECO,20172,,-3.1,,-5.4,0,0,2955.1,152679.0,power-sram-gates
+top_82,mcr_top,5272,trial top_81 with a second balance round on the routed trees: finish after ECO,,,-10.7,,,0,,,152679.0,power-sram-gates
+top_83,mcr_top,5272,trial top_81 with delay stages on the early leaves of u_pb_stage1: finish after ECO,20208,,1.7,0.0,5.1,0,0,,152679.0,power-sram-gates

@@ -2,12 +2,12 @@ Clock gates on the SRAM clocks
 ==============================
 
 This is the first attempt at power recovery after release 1.1. The change is
-kept as ``runs/power_sram_gates.patch`` (the RTL and two flow scripts),
-which applies to the release's sources, and the build does not take it: the
-top built on the gated partitions meets sign-off's timing groups but misses
-flat timing, and no whole sign-off run was made at any level. The run names
-below are block_42 and ingress_23 for the gated partitions, and top_80 to
-top_83 for the tops built on them.
+kept as ``runs/power_sram_gates.patch`` (the RTL and four flow scripts), which
+applies to the release's sources, and the build does not take it yet. With
+it, both partitions and the top (run top_85) pass sign-off's timing groups
+and flat timing passes at SS and FF, but no whole sign-off run was made at
+any level. The run names below are block_42 and ingress_23 for the gated
+partitions, and top_80 to top_85 for the tops built on them.
 
 Cause
 -----
@@ -315,8 +315,8 @@ the pin, drives that wire with a 136 ps slew. The flow's own final report read
 the same path at -6.7 ps, 2.5 ps below sign-off, so the ECO saw the miss and
 did not correlate it away. Its SLVT register swap (late input registers) was
 refused because hold at FF fell to 3.8 ps, under the 8 ps hold margin, and
-the repair stopped with ``RSZ-0062`` (unable to repair all setup
-violations). The clock latency grew by 24.8 ps
+the repair stopped unable to repair all setup
+violations. The clock latency grew by 24.8 ps
 with the macro clock gates, and an input budget counted from the mean
 arrival loses about a tenth of the latency to the 5% derates on both clock
 paths, so every bus input lost about 2.5 ps against block_39.
@@ -596,24 +596,171 @@ budget reference of flat timing (715.7 ps against the flow's 709.4 ps), so
 the window on the late leaves is now the limit. Flat hold at FF inside
 block 3 is +3.1 ps (0.7 ps on top_81).
 
+The top's clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The top's latency rose by about 90 ps, far more than the block's 24.8 ps.
+The tree builder was run again on the global route database of top_83 in a
+session outside the flow, and every end was read before the balance (the
+register mean of each leaf, or the partition pin plus its view's latency,
+at SS on placement estimates). Two trunk wires of the tree had no buffer.
+From ``clkbuf_2_0_0_clk`` at x = 320 um a 213 um wire took the clock to the
+east half (118 ps for that one stage), and from ``clkbuf_6_0__f_clk`` at
+x = 144 um a 220 um wire took it back east to the west half's register
+leaves (127 ps, and the builder's own warning of a 202 ps slew).
+Blocks 2 and 3 sat behind the first wire, so their ends came 50 ps after
+block 0's, and the top's leaves were built later still to meet them. Both
+balance rounds then raised every end to the latest one:
+
+=============================  ==================  ==================  ==================
+Before the balance             top_79              top_83              top_84
+=============================  ==================  ==================  ==================
+tree levels                    15                  16                  17
+partition pins (ps)            282.4 to 312.3      325.4 to 377.1      270.9 to 341.6
+partition ends (ps)            525.0 to 557.1      592.2 to 643.8      540.7 to 579.9
+top register leaves (ps)       555.6 to 578.7      650.9 to 683.8      570.2 to 581.1
+balance stages, two rounds     91 and 102          143 and 179         15 and 108
+ends after the balance (ps)    590.3 to 618.1      712.1 to 737.2      591.8 to 606.6
+=============================  ==================  ==================  ==================
+
+The clock tree stage now gives the builder ``-distance_between_buffers 80``.
+In the same sessions 150 and 120 um left both wires as they were, while
+100 um gave ends of 583.0 to 603.9 ps after 312 balance stages, against
+123 at 80 um. Top_84 is top_83 rebuilt from its clock tree on with that
+setting (``make top-final``, 4 min 16 s). Its balance on the routed trees
+put 121 stages on ends from 564.6 to 617.8 ps, and 23 late stages went on
+the early leaves of ``u_pb_stage1`` (9 on top_83). The clock tree stage's
+hold repair inserted 1,328 buffers (3,027 on top_83).
+
+Flat timing passes at both corners on top_84. The first passing-bus segment
+gains 14 ps, almost all from the budget reference, which lies 108 ps
+earlier (flat ``func.SS`` report of ``pb_in[253]``)::
+
+                      607.9  607.9   clock network delay (propagated)
+                      320.0  927.9 ^ input external delay
+     ...
+                      539.0 1179.0   clock network delay (propagated)
+                                9.6   slack (MET)
+
+Sign-off failed the electrical group on three pins of one ``scan_en``
+net::
+
+    PASS  slack        36 of 36 items passed, 181 s
+    FAIL  electrical   11 of 13 items passed, 181 s
+            fail slew/func/SS: 3 pins over; worst load_slew12707/A 0.3262 ns (at most 0.32), load_slew12706/A 0.3261 ns (at most 0.32)
+    PASS  clocks       16 of 16 items passed, 326 s
+
+The net (``net19740``) is driven by a BUFx8 that the last repair's first
+step put on the scan enable tree and runs 199 um to 35 loads. The router's
+timer reads 321.7 ps at its far loads on the final parasitics. The flow's
+final report shows none of it, since it holds ``scan_en`` at 0, and the
+scan enable step read the net only on its own estimate before the net was
+routed.
+
+The last repair's scan enable step now runs a second round on the extracted
+routes of the first, and the nets that it changes are routed again before
+the rest of the repair. Top_85 is top_84 rebuilt from its last repair on
+(``make top-final``, 2 min 15 s). The second round changed 21 nets. On
+``net19740`` the router's timer reads 307.8 ps (321.7 ps on top_84) and
+sign-off 309.0 ps (326.2 ps).
+
+=================================  ===========  ===========  ===========
+Figure                             top_83       top_84       top_85
+=================================  ===========  ===========  ===========
+flow setup at SS (ps)              +1.7         +6.5         +6.1
+flow hold (ps)                     +5.1         +5.1         +5.1
+flat setup at SS (ps)              -4.4         +4.6         +3.0
+flat failing endpoints             21           0            0
+flat ``pb_in`` setup at SS (ps)    -4.4         +9.6         +8.2
+flat hold at SS (ps)               +18.2        +9.3         +7.7
+flat hold at FF (ps)               +0.9         +5.1         +5.1
+flat mean clk arrival at SS (ps)   669.8        569.7        569.6
+sign-off setup at SS (ps)          +0.4         +5.7         +1.7
+sign-off hold at SS (ps)           +15.0        +3.8         +3.6
+sign-off hold at FF (ps)           +1.5         +4.5         +4.5
+sign-off worst slew (ps)           under 320    326.2        309.0
+sign-off clock latency (ps)        664.2        573.3        573.3
+sign-off clock skew (ps)           43.3         28.9         28.6
+sign-off port skew (ps)            23.5         15.1         14.9
+top cells                          20,208       18,053       18,062
+router markers                     0            0            0
+=================================  ===========  ===========  ===========
+
+Flat figures are from ``make flat-timing FLAT_DIR=build/flat_top84`` (and
+``flat_top85``), the flow's from ``final_figures.txt`` and its reports, and
+sign-off's from
+``signoff run signoff/mcr_top.toml -j 4 --only slack,clocks,electrical``
+(``--out build/so_top_layout84`` and ``build/so_top_layout85``).
+
+On top_85 sign-off passed the three groups::
+
+    PASS  slack        36 of 36 items passed, 178 s
+    PASS  electrical   13 of 13 items passed, 178 s
+    PASS  clocks       16 of 16 items passed, 328 s
+    figures: period_ns=0.64 setup_slack_ns=0.001713 hold_slack_ns=0.003573
+
+Its worst setup is ``u_pb_stage1`` into ``u_pb_stage2`` at bit 244
+(+1.7 ps, and +5.7 ps on top_84). Sign-off times that path through the
+feedthroughs of blocks 1 and 2 by their Liberty views, while flat timing
+reads the segment at +15.3 ps. Its worst hold is ``axi_rst_n`` into
+``u_axi_bridge.u_core.reset_n`` at SS (+3.6 ps).
+
+Flat timing's worst setup on top_85 is now the egress output
+``eg1_data[229]`` from block 1 (+3.0 ps), then the distribution bus into
+block 3 (+6.0 ps), and the first passing-bus segment has +8.2 ps. Its worst
+hold at FF is +5.1 ps, and inside blocks 2 and 3 it rose from 2.6 and
+3.1 ps to 10.8 ps.
+
+The block's latency
+~~~~~~~~~~~~~~~~~~~
+
+The block's clock tree was read at its clock tree stage (``8_cts.odb``, SS,
+placement estimates) in block_39 and in the gated block. The depth is six
+stages in both. In block_39 each macro clock pin was a sink on a BUFx12 leaf
+of its own. In the gated block the 37 gates hang on six of the fourth-level
+buffers, 4 to 10 gates on each, at 211 to 217 ps, beside the buffers that
+feed the register leaves, and the builder put a BUFx12 behind each gate to
+drive its macro pin.
+
+=====================================  ===============  ===============
+Block tree at its clock tree stage     block_39         gated block
+=====================================  ===============  ===============
+clock buffers                          433              488
+leaf buffers                           378              419
+mean loads on a leaf net               26.8             24.4
+tree latency (builder's report, ps)    244.0 to 262.1   271.7 to 288.5
+register mean (ps)                     264.1            288.0
+macro clock pins, mean (ps)            267.1            282.2
+clock gate before its last register    42.1 ps          80.4 ps
+=====================================  ===============  ===============
+
+Along a register path of median arrival the rise lies in the trunk, where
+each of the four stages down to the fourth level is 6 to 10 ps slower (the
+root's output 35.2 to 41.2 ps, then 49.0, 46.6 and 45.9 to 55.9, 54.5 and
+55.2 ps). The first trunk wire is also longer, 95 um from the root against
+65 um. This points to the gate clock pins beside the macros pulling the
+upper tree apart, which has not been proven. A block whose gate
+clock pins are taken off before the tree and hung on leaves of the built
+tree, as its macro pins were in block_39, may win this back. It was not
+tried, because a block rebuild and its seven sign-off groups do not fit in
+this round.
+
 Not met or not run
 ~~~~~~~~~~~~~~~~~~
 
-- Flat timing of top_83 misses setup at SS by 4.4 ps on 21 endpoints, all
-  ``pb_in`` into ``u_pb_stage1`` (top_81 9.6 ps on 26), where sign-off reads
-  +3.1 ps. Flat timing counts the input budget from the mean arrival of every
-  register, the partitions' included, which lies later than the top's own.
-  Two changes were tried (top_82 and top_83 above), and neither the top's
-  tree depth nor the block's latency was changed.
-- Sign-off's power check was not run on the top, because flat timing does
-  not pass. It needs each partition's own power run in
-  ``build/signoff/mcr_block`` and ``build/signoff/mcr_ingress``
-  (``report.json``), and neither exists in this build folder.
-- No other check was run on top_80, top_81 or top_83, and none at all on
-  top_82. The route check, clock spread, routing, placement, macros and grid
-  were not run on top_83. Each change was judged on one layout, and the
-  tree builder's result moves by tens of picoseconds with any change ahead
-  of it.
+- The block's clock latency stays 24.8 ps above block_39's. The cause was
+  read off the clock tree stage only, and no block was rebuilt.
+- Sign-off's power check was not run on the top. It needs each partition's
+  own power run in ``build/signoff/mcr_block`` and
+  ``build/signoff/mcr_ingress`` (``report.json``), and neither exists in
+  this build folder.
+- No other check was run on top_80 to top_85, and none at all on top_82.
+  The route check, clock spread, routing, placement, macros and grid were
+  not run on top_83, top_84 or top_85. Each change was judged on one
+  layout.
+- The repair of the scan enable tree still leaves one driver over its
+  260 ps aim (a warning of the second round), and ``net19740`` keeps 11 ps
+  under the 320 ps limit at sign-off.
 
 Not run or not met
 ------------------

@@ -141,3 +141,5 @@ top_80,mcr_top,5272,trial on block_42 and ingress_23: finish after ECO,20843,,-3
 top_81,mcr_top,5272,trial top_80 with long clock wires cut before the routed balance: finish after ECO,20172,,-3.1,,-5.4,0,0,2955.1,152679.0,power-sram-gates
 top_82,mcr_top,5272,trial top_81 with a second balance round on the routed trees: finish after ECO,,,-10.7,,,0,,,152679.0,power-sram-gates
 top_83,mcr_top,5272,trial top_81 with delay stages on the early leaves of u_pb_stage1: finish after ECO,20208,,1.7,0.0,5.1,0,0,,152679.0,power-sram-gates
+top_84,mcr_top,5272,trial top_83 with clock buffers at most 80 um apart: finish after ECO,18053,,6.5,,,0,0,,152679.0,power-sram-gates
+top_85,mcr_top,5272,trial top_84 with the scan enable repair on routed wires: finish after ECO,18062,,6.1,,,0,0,,152679.0,power-sram-gates

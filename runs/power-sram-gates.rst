@@ -197,20 +197,28 @@ with ``DIR`` holding the two power runs under the level names, and with
 The unit
 --------
 
-No top power run was made. The top counts each partition with its own run's power
-and adds its own cells, 24.62 mW in top_79, which this change does not touch.
-From the two power runs above:
+The top counts each partition with its own run's power and adds its own
+cells. Sign-off's power check on top_85 (``signoff run signoff/mcr_top.toml
+-j 6 --only power --out build/so_top_power85``) read the top's own cells at
+27.38 mW (clock network 3.87, registers 8.51, logic 15.00). It took no
+partition power (``macro_power_mw`` 0), since the partitions' runs beside it
+were ``--only power`` runs and not whole runs, so the unit below is the sum
+of the three levels' power runs:
 
 ==================  =========  ==========  =========
 Part                Before mW  After mW    Change
 ==================  =========  ==========  =========
 4 blocks            1010.29    476.98      -533.31
 ingress             136.91     72.71       -64.20
-top's own cells     24.62      24.62       0
-unit                1171.82    574.31      -597.51
+top's own cells     24.62      27.38       +2.76
+unit                1171.82    577.07      -594.75
 ==================  =========  ==========  =========
 
-The projected unit is 49.0% of top_79's figure, against the goal of 85%
+The top's own cells draw 2.76 mW more on top_85 than on top_79, 1.55 mW in
+registers and 1.54 mW in logic, with 0.33 mW less in the clock network. The
+cause was not read.
+
+The unit is 49.2% of top_79's figure, against the goal of 85%
 (996.0 mW). Every SRAM figure rests on the kit's typical-only models and on
 the specification's added estimates, and is an estimate. The saving holds for
 this workload, in which bank 1 and group table macros 1 to 3 stay idle and
@@ -750,10 +758,8 @@ Not met or not run
 
 - The block's clock latency stays 24.8 ps above block_39's. The cause was
   read off the clock tree stage only, and no block was rebuilt.
-- Sign-off's power check was not run on the top. It needs each partition's
-  own power run in ``build/signoff/mcr_block`` and
-  ``build/signoff/mcr_ingress`` (``report.json``), and neither exists in
-  this build folder.
+- Sign-off's power check on the top (top_85) read its own cells only, since
+  the partitions' runs beside it were not whole runs (The unit, above).
 - No other check was run on top_80 to top_85, and none at all on top_82.
   The route check, clock spread, routing, placement, macros and grid were
   not run on top_83, top_84 or top_85. Each change was judged on one
@@ -777,8 +783,8 @@ Not run or not met
   crossings, antenna, IR, DRC and LVS were not run on the new layouts, nor
   mutants at the ingress and the top. The project's scan flush and
   four-state reset simulation were not run either.
-- The unit's figure is a projection from the two partitions' power runs and
-  top_79's own cells, not a top run.
+- The unit's figure is the sum of the three levels' power runs, not one
+  whole run of the top.
 - The specification and integration notes do not yet describe the macro
   clock gates, and their SRAM power figures (per instance, the IR basis) still
   give the ungated values.

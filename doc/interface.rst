@@ -421,9 +421,9 @@ Signal                Value during a copy
 ====================  =====================================================
 
 While ``egN_valid`` is low, ``egN_sop`` and ``egN_eop`` are low, and
-``egN_data`` and ``egN_link`` hold the values of the last beat sent. After
-``rst_n``, ``egN_link`` is 0 and ``egN_data`` keeps its last value, which
-is undefined after power-up. Copies follow each other with no idle beat
+``egN_data`` and ``egN_link`` hold the values of the last beat sent, except
+after ``rst_n``. After ``rst_n``, ``egN_link`` is 0 and ``egN_data`` is
+undefined until the next beat sent. Copies follow each other with no idle beat
 while any link is eligible. Link l of block N is unit link 32N + l.
 
 Copies on one link leave in the order in which their cells were accepted at
@@ -496,7 +496,7 @@ The table accesses wait behind lookups as given under Concurrent requests.
 ==================================================  ========
 Request                                             k
 ==================================================  ========
-register, or GROUP_LOW write                        2
+register, GROUP_LOW write, or unmapped address      2
 GROUP_HIGH write, group table read                  6 to 9
 SUBSET write                                        5 or 6
 SUBSET read                                         6 or 7
@@ -521,16 +521,16 @@ Let H be the ``axi_clk`` edge at which the last of AW and W, or AR, is taken
 or, if later, the edge at which the previous access's B or R handshake
 completes. The response is valid from the ``axi_clk`` edge given below.
 
-========================================================  ===========================
-Access                                                    Response valid from edge
-========================================================  ===========================
-top register, target 7, or ``wstrb`` not ``4'b1111``      H+1
-partition not active when the request is sent             H+3 (SLVERR)
-partition register, or GROUP_LOW write                    H+5
-SUBSET write                                              H+6 or H+7
-SUBSET read                                               H+7
-GROUP_HIGH write or group table read                      H+7 or H+8
-========================================================  ===========================
+======================================================================================  ===========================
+Access                                                                                  Response valid from edge
+======================================================================================  ===========================
+top register, target 7, or ``wstrb`` not ``4'b1111`` (whatever the target's state)      H+1
+partition not active when the request is sent                                           H+3 (SLVERR)
+partition register, GROUP_LOW write, or unmapped address                                H+5
+SUBSET write                                                                            H+6 or H+7
+SUBSET read                                                                             H+7
+GROUP_HIGH write or group table read                                                    H+7 or H+8
+======================================================================================  ===========================
 
 The bridge sends a request at edge H+1, and ``cfg_req`` rises two ``clk``
 edges later. The answer is handed to the ``axi_clk`` half only on a ``clk``
@@ -549,8 +549,8 @@ The bridge answers SLVERR, with no effect, to:
 * an access that the partition answers with ``cfg_err``.
 
 R data is 0 with an SLVERR that the bridge makes. An SLVERR from the
-partition carries the partition's ``cfg_rdata``, which is 0 except for a read
-of an uncorrectable table entry, which returns the raw data bits. Address
+partition carries the raw data bits for a read of an uncorrectable table
+entry. For a read of an unmapped address its data is undefined. Address
 bits 1:0 are ignored. Bits of a register that the tables below do not name
 read as 0 and are ignored on write.
 
@@ -774,9 +774,10 @@ partition answers as follows.
        entry, a request sent at or after edge 4 (block) or 5 (ingress) is
        refused in the same way.
    * - outstanding when the target's ``cfg_active`` falls
-     - SLVERR, unless its acknowledge arrived first. A write answered SLVERR
-       this way may or may not have taken effect, and a table write that took
-       effect survives the reset.
+     - SLVERR with R data 0, unless its acknowledge arrived first, valid from
+       the first ``axi_clk`` edge after ``clk`` edge 7 for a block, or 8 for
+       the ingress. A write answered SLVERR this way may or may not have taken
+       effect, and a table write that took effect survives the reset.
    * - taken after the target's STATUS bit reads 1
      - Served normally.
 
@@ -786,9 +787,10 @@ partition answers as follows.
 ``axi_rst_n`` resets both halves of the bridge, its ``clk`` half through one
 ``clk`` register. While ``axi_rst_n`` is low, every AXI ready and valid output
 is low, through a gate on ``axi_rst_n`` itself. AW, W and AR can be taken at
-the first ``axi_clk`` edge that samples ``axi_rst_n`` high. A core-side request
-in flight when ``axi_rst_n`` falls completes in its partition, which still
-acknowledges it, and the bridge drops the response. The write takes effect. The
+the first ``axi_clk`` edge that samples ``axi_rst_n`` high. A request reaches
+its partition, and a write then takes effect, only if ``axi_rst_n`` is still
+high at edge H+2. A request that has reached its partition completes there,
+the partition still acknowledges it, and the bridge drops the response. The
 bridge holds the next request until that acknowledge has arrived, so the old
 answer is never matched to a later access. SCRATCH returns to 0 and the phase
 toggle restarts. Traffic, tables and partition registers are not affected.
@@ -955,9 +957,9 @@ follows.
    * - an access and ``rst_n``
      - As given under Resets. Top registers are not affected.
    * - an access and ``axi_rst_n``
-     - The reset wins. An access without a response handshake is lost, a
-       write already sent to its partition takes effect, and SCRATCH returns
-       to 0.
+     - The reset wins. An access without a response handshake is lost, and
+       SCRATCH returns to 0. A request reaches its partition, and a write then
+       takes effect, only if ``axi_rst_n`` is still high at edge H+2.
    * - an uncorrectable data word in a copy
      - All four beats are delivered, DATA_ERROR counts the copy, and beat 3
        carries ``egN_sop`` and ``egN_eop`` together. Each copy of the cell

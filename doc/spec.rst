@@ -205,7 +205,10 @@ i takes Hamming position ``secded_data_pos(i)``, the (i+1)-th position from 1
 upward that is not a power of two, and check bit j is the XOR of the data bits
 whose position has bit j set. The overall parity is the XOR of check bits and
 data. A single flipped bit anywhere in the codeword is corrected, and two
-flipped bits are reported as uncorrectable.
+flipped bits are reported as uncorrectable. The decoder corrects the bit that
+the syndrome names when the overall parity is odd and the syndrome is 0, a
+power of two or a data position, and reports every other nonzero syndrome as
+uncorrectable, so three or more flipped bits can be miscorrected or missed.
 
 ==============  ==========  ============  ==============
 Word            Data bits   Check bits    Codeword bits
@@ -481,7 +484,8 @@ Clocking
 Every partition's tree is balanced to its clock pin. The top's tree reaches
 each partition pin early by that partition's insertion delay, so clock
 arrivals at port and station registers stay within 120 ps through all
-levels. Flops and clock buffers are LVT. ``axi_clk`` has a separate tree in the
+levels. Clock buffers are LVT, and flops are LVT except block input registers
+that take SLVT to meet setup. ``axi_clk`` has a separate tree in the
 top, confined to the bridge, and its rising edge is balanced with ``clk`` at
 the bridge's registers.
 

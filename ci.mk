@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 # checks run by sign-off on the sources at every landing
 FUNCTION_CHECKS = lock,design,bench,mutants
 
-OWN_CHECKS = xcheck xcheck-bad $(foreach p,$(PARTITIONS),$(p)-scan-flush $(p)-scan-flush-bad) mcr_top-scan-flush
+OWN_CHECKS = xcheck xcheck-bad $(foreach l,$(PARTITIONS) mcr_top,$(l)-scan-flush $(l)-scan-flush-bad)
 
 # The partitions go first, since the top reads their views.
 LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-final top-early
@@ -17,7 +17,7 @@ BAD_INPUT_CHECKS = prerequisites-bad route-check-bad equivalence-bad flat-timing
 CI_STEPS = prerequisites test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS) \
   $(ROUTED_CHECKS) $(BAD_INPUT_CHECKS)
 
-.PHONY: ci prerequisites prerequisites-bad test-model signoff-lock top-early mcr_top-scan-flush
+.PHONY: ci prerequisites prerequisites-bad test-model signoff-lock top-early mcr_top-scan-flush mcr_top-scan-flush-bad
 
 # commands and Python packages that the steps call
 # pytest is installed where it is missing, as the landing check does. The
@@ -87,5 +87,5 @@ top-early: build/mcr_top/placed.def
 	$(SIGNOFF) run signoff/mcr_top.toml --early build/mcr_top/placed.def
 
 # the top's chains run through the partitions' own
-mcr_top-scan-flush:
-	$(MAKE) scan-flush LEVEL=mcr_top
+mcr_top-scan-flush mcr_top-scan-flush-bad: mcr_top-%:
+	$(MAKE) $* LEVEL=mcr_top

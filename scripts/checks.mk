@@ -5,50 +5,58 @@ CHECKS_DIR = build/checks
 .PHONY: scan-flush scan-flush-bad xcheck xcheck-bad
 
 # scan flush
-# SCAN_STAGE names the netlist: placed (views after placement) or final. A
-# partition's netlist comes with its views. The top's is written from its DEF
-# at every run, and its chains run through the partitions' own netlists. That
-# DEF is not a prerequisite, because with LEVEL=mcr_top the partition rules of
-# the Makefile would claim it.
-SCAN_STAGE ?= placed
-SCAN_NETLIST_mcr_block = build/mcr_block/$(SCAN_STAGE).v
-SCAN_NETLIST_mcr_ingress = build/mcr_ingress/$(SCAN_STAGE).v
-SCAN_NETLIST_mcr_top = $(CHECKS_DIR)/mcr_top/$(SCAN_STAGE).v
+# The flush reads the netlists that are handed over: each partition's final
+# netlist, and the top's written from its final DEF, with its chains running
+# through the partitions' own. That DEF is not a prerequisite, because with
+# LEVEL=mcr_top the partition rules of the Makefile would claim it.
+SCAN_NETLIST_mcr_block = build/mcr_block/final.v
+SCAN_NETLIST_mcr_ingress = build/mcr_ingress/final.v
+SCAN_NETLIST_mcr_top = $(CHECKS_DIR)/mcr_top/final.v
 SCAN_PARTITIONS_mcr_top = $(SCAN_NETLIST_mcr_block) $(SCAN_NETLIST_mcr_ingress)
 SCAN_NETLIST = $(SCAN_NETLIST_$(LEVEL))
 SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py --top $(LEVEL) --design designs/$(LEVEL).json \
   $(addprefix --partition ,$(SCAN_PARTITIONS_$(LEVEL))) --simulate $(SCAN_SIM)
 
-$(SCAN_NETLIST_mcr_block): build/mcr_block/$(SCAN_STAGE).def
-$(SCAN_NETLIST_mcr_ingress): build/mcr_ingress/$(SCAN_STAGE).def
+# the placed netlists, which the last bad case holds the final ones against
+SCAN_EARLIER_mcr_block = build/mcr_block/placed.v
+SCAN_EARLIER_mcr_ingress = build/mcr_ingress/placed.v
+SCAN_EARLIER_mcr_top = $(CHECKS_DIR)/mcr_top/placed.v
+SCAN_EARLIER = $(SCAN_EARLIER_$(LEVEL))
 
-.PHONY: $(SCAN_NETLIST_mcr_top)
-$(SCAN_NETLIST_mcr_top):
+$(SCAN_NETLIST_mcr_block): build/mcr_block/final.def
+$(SCAN_NETLIST_mcr_ingress): build/mcr_ingress/final.def
+$(SCAN_EARLIER_mcr_block): build/mcr_block/placed.def
+$(SCAN_EARLIER_mcr_ingress): build/mcr_ingress/placed.def
+
+.PHONY: $(SCAN_NETLIST_mcr_top) $(SCAN_EARLIER_mcr_top)
+$(SCAN_NETLIST_mcr_top) $(SCAN_EARLIER_mcr_top):
 	mkdir -p $(@D)
 	PARTITION_LEFS="build/mcr_ingress/mcr_ingress.lef build/mcr_block/mcr_block.lef" \
-	DEF=build/mcr_top/$(SCAN_STAGE).def NETLIST=$@ \
-	$(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/def_netlist.tcl > $(@D)/$(SCAN_STAGE).log 2>&1
+	DEF=build/mcr_top/$(basename $(@F)).def NETLIST=$@ \
+	$(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/def_netlist.tcl > $(basename $@).log 2>&1
 
 scan-flush: $(SCAN_NETLIST) $(SCAN_PARTITIONS_$(LEVEL))
 	mkdir -p $(CHECKS_DIR)
 	$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan_$(LEVEL) > $(CHECKS_DIR)/scan_$(LEVEL).log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/scan_$(LEVEL).log; exit $$status
 
-# The flush must fail on a copy of the netlist with one flop's SI tied low,
-# which the trace finds, and on one with its SE tied low, which only the
-# simulation finds.
+# The flush must fail on copies of the final netlist with one flop's SI tied
+# low, which the trace finds, with its SE tied low, which only the simulation
+# finds, and with the input of a scan-enable buffer tied low that the placed
+# netlist does not hold, so that a flush of the placed netlist would pass.
 SCAN_BAD = $(CHECKS_DIR)/scan_bad_$(LEVEL)
 define scan_bad_case
-	$(PYTHON) tests/cases/scan_break.py --fault $(1) $(SCAN_NETLIST) $(SCAN_BAD)/$(1).v
+	$(PYTHON) tests/cases/scan_break.py --fault $(1) $(3) $(SCAN_NETLIST) $(SCAN_BAD)/$(1).v
 	if $(SCAN_FLUSH) --netlist $(SCAN_BAD)/$(1).v --work $(SCAN_BAD)/$(1) > $(SCAN_BAD)/$(1).log 2>&1; then \
 	  cat $(SCAN_BAD)/$(1).log; echo "scan flush passed a netlist with a broken $(1)"; exit 1; fi
 	grep "$(2)" $(SCAN_BAD)/$(1).log
 endef
 
-scan-flush-bad: $(SCAN_NETLIST) $(SCAN_PARTITIONS_$(LEVEL))
+scan-flush-bad: $(SCAN_NETLIST) $(SCAN_EARLIER) $(SCAN_PARTITIONS_$(LEVEL))
 	mkdir -p $(SCAN_BAD)
 	$(call scan_bad_case,link,reaches no scan input)
 	$(call scan_bad_case,enable,bits wrong)
+	$(call scan_bad_case,late,bits wrong,--earlier $(SCAN_EARLIER))
 
 # four-state check of the top's control outputs after reset
 XCHECK_DIR = $(CHECKS_DIR)/xcheck

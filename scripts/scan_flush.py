@@ -11,6 +11,8 @@ import sys
 # cells that pass the chain on unchanged or inverted
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_L"
 
 SHIFT_PERIOD_NS = 10
 ALTERNATING_BITS = 16
@@ -450,6 +452,18 @@ def write_models(platform, work, used, physical, extra):
     known = set()
     for path in files:
         known |= module_names(path)
+
+    # clock gates of every size and threshold behave as the one modelled
+    gates = sorted(cell for cell in used - known - physical if CLOCK_GATE.match(cell))
+    if gates:
+        wrappers = os.path.join(work, "clock_gates.v")
+        with open(wrappers, "w") as out:
+            for cell in gates:
+                out.write("module %s (CLK, ENA, SE, GCLK);\n  input CLK;\n  input ENA;\n  input SE;\n"
+                          "  output GCLK;\n\n  %s gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
+                          "endmodule\n\n" % (cell, CLOCK_GATE_MODEL))
+        files.append(wrappers)
+        known |= set(gates)
 
     # macros as empty shells from their own Liberty
     macros = sorted(used - known - physical)

@@ -93,4 +93,16 @@ report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -di
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $report_dir/final_hold.$corner.rpt
 }
+
+# every failing endpoint, for the route check
+set failing $report_dir/final_failing.rpt
+close [open $failing w]
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set out [open $failing a]
+    puts $out "== $check $corner"
+    close $out
+    report_checks -path_delay $delay -corner $corner -slack_max 0 -group_path_count 1000000 -format end -digits 1 >> $failing
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt

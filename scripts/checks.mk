@@ -86,9 +86,11 @@ xcheck-bad: $(XCHECK_DIR)/files.f $(XCHECK_FILES)
 	grep "^XCHECK FAIL:" $(XCHECK_DIR)/bad.log
 
 # route check
-# The router's DRC reports, the final timing at each corner and the final
-# layout's wiring, against the open items in signoff/pending. The reports are
-# read as the flow left them, and the flow is not run.
+# The router's DRC reports, the final timing at each corner with the list of
+# every failing endpoint, and the final layout's wiring, against the open
+# items in signoff/pending. A row holds its item to the endpoint that it names
+# and to its figure. The reports are read as the flow left them, and the flow
+# is not run.
 ROUTE_LEVELS = mcr_block mcr_ingress mcr_top
 ROUTE_DRC = route_drc.rpt final_drc.rpt
 ROUTE_SETUP = final_timing.rpt
@@ -104,18 +106,23 @@ ROUTE_PENDING = signoff/pending
 $(ROUTE_LEVELS:%=%-route-check): %-route-check:
 	mkdir -p $(CHECKS_DIR)
 	$(ROUTE_CHECK) --level $* $(call route_reports,$*,DRC,--drc) $(call route_reports,$*,SETUP,--setup) \
-	  $(call route_reports,$*,HOLD,--hold) --def build/$*/final.def --pending $(ROUTE_PENDING) \
-	  > $(CHECKS_DIR)/route_$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/route_$*.log; exit $$status
+	  $(call route_reports,$*,HOLD,--hold) --failing build/$*/final_failing.rpt --def build/$*/final.def \
+	  --pending $(ROUTE_PENDING) > $(CHECKS_DIR)/route_$*.log 2>&1; status=$$?; cat $(CHECKS_DIR)/route_$*.log; exit $$status
 
 # The route check must fail on crafted reports with one violation of each
 # kind and a stale row, pass once each is listed, and fail on a missing, a
-# garbled or an older report.
+# garbled or an older report, and on a failing-endpoint list without one
+# corner that the reports time. Against the project's own rows it must fail on
+# a setup miss of -150 ps at a register that no row names, and against the
+# crafted rows on a miss 0.8 ps past its row's figure and on a row whose
+# figure is 2.8 ps worse than the miss.
 ROUTE_BAD = $(CHECKS_DIR)/route_bad
 ROUTE_CASE = tests/cases/bad/route
-ROUTE_BAD_RUN = $(ROUTE_CHECK) --level mcr_block --setup $(ROUTE_BAD)/setup.rpt --hold $(ROUTE_BAD)/hold_ss.rpt \
-  --hold $(ROUTE_BAD)/hold_ff.rpt --def $(ROUTE_BAD)/final.def
+route_bad_run = $(ROUTE_CHECK) --level mcr_block --setup $(ROUTE_BAD)/$(1) --hold $(ROUTE_BAD)/hold_ss.rpt \
+  --hold $(ROUTE_BAD)/hold_ff.rpt --failing $(ROUTE_BAD)/$(2) --def $(ROUTE_BAD)/$(3)
+ROUTE_BAD_RUN = $(call route_bad_run,setup.rpt,failing.rpt,final.def)
 define route_bad_case
-	if $(ROUTE_BAD_RUN) $(1) > $(ROUTE_BAD)/$(2).log 2>&1; then \
+	if $(if $(4),$(4),$(ROUTE_BAD_RUN)) $(1) > $(ROUTE_BAD)/$(2).log 2>&1; then \
 	  cat $(ROUTE_BAD)/$(2).log; echo "route check passed the $(2) case"; exit 1; fi
 	grep $(3) $(ROUTE_BAD)/$(2).log
 endef
@@ -129,7 +136,14 @@ route-check-bad:
 	test $$(grep -c "^FAIL" $(ROUTE_BAD)/unlisted.log) -eq 5
 	$(ROUTE_BAD_RUN) --drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_listed > $(ROUTE_BAD)/listed.log 2>&1 \
 	  || (cat $(ROUTE_BAD)/listed.log; echo "route check failed with every item listed"; exit 1)
-	grep -c "^LISTED" $(ROUTE_BAD)/listed.log
+	test $$(grep -c "^LISTED" $(ROUTE_BAD)/listed.log) -eq 4
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc_clean.rpt --pending $(ROUTE_PENDING),elsewhere, \
+	  "FAIL   setup/SS .* does not name.* -150.0 ps at u_egress.beat\[1\]",$(call route_bad_run,setup_far.rpt,failing_far.rpt,final_wired.def))
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_listed,larger, \
+	  "FAIL   setup/SS   -4.0 ps at .* past the figure",$(call route_bad_run,setup_larger.rpt,failing_larger.rpt,final.def))
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_figure,figure,"stale figure")
+	$(call route_bad_case,--drc $(ROUTE_BAD)/route_drc.rpt --pending $(ROUTE_BAD)/pending_listed,short, \
+	  "hold/FF is not listed",$(call route_bad_run,setup.rpt,failing_short.rpt,final.def))
 	$(call route_bad_case,--drc $(ROUTE_BAD)/no_such.rpt --pending $(ROUTE_BAD)/pending_listed,missing,"no_such.rpt: missing")
 	$(call route_bad_case,--drc $(ROUTE_BAD)/garbled_drc.rpt --pending $(ROUTE_BAD)/pending_listed,garbled,"line not understood")
 	touch -d '+1 minute' $(ROUTE_BAD)/route_drc.rpt

@@ -46,6 +46,18 @@ read_budgets
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.rpt
 report_checks -path_delay min -corner ss -group_path_count 10 -digits 1 > $report_dir/final_hold_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $report_dir/final_hold_ff.rpt
+
+# every failing endpoint, for the route check
+set failing $report_dir/final_failing.rpt
+close [open $failing w]
+foreach corner $timing_corners {
+  foreach {check delay} {setup max hold min} {
+    set out [open $failing a]
+    puts $out "== $check $corner"
+    close $out
+    report_checks -path_delay $delay -corner $corner -slack_max 0 -group_path_count 1000000 -format end -digits 1 >> $failing
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_clock_skew -setup -corner ss > $report_dir/final_skew.rpt
 report_clock_skew -hold -corner ff >> $report_dir/final_skew.rpt

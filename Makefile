@@ -163,12 +163,18 @@ early: $(B)/placed.def
 	signoff run signoff/$(LEVEL).toml --early $(B)/placed.def
 
 # The floorplan check must fail on a settings file whose utilization misses the
-# target. This holds it to that on the block's placed layout.
+# target, also where a row lists that item with another figure. This holds it
+# to that on the block's placed layout.
 check-bad: mcr_block-views
 	if $(PYTHON) scripts/check_floorplan.py --def build/mcr_block/placed.def \
 	    --settings tests/cases/mcr_block.wrong_utilization.tcl > build/check_bad.log 2>&1; then \
 	  echo "check_floorplan passed a wrong utilization"; exit 1; fi
 	grep "FAIL: utilization setting" build/check_bad.log
+	if $(PYTHON) scripts/check_floorplan.py --def build/mcr_block/placed.def \
+	    --settings tests/cases/mcr_block.wrong_utilization.tcl --pending tests/cases/mcr_block.pending_floorplan \
+	    > build/check_bad_row.log 2>&1; then \
+	  echo "check_floorplan passed a wrong utilization under a row with another figure"; exit 1; fi
+	grep "FAIL: utilization setting: .* its row gives another figure" build/check_bad_row.log
 
 clean:
 	rm -rf $(B)

@@ -11,7 +11,7 @@ LAYOUT_STEPS = $(foreach p,$(PARTITIONS),$(p)-handoff) top-final top-early
 
 # checks on the routed layouts, and each one's bad input
 ROUTED_CHECKS = $(foreach l,$(LEVELS),$(l)-route-check $(l)-equivalence) flat-timing clock-spread slvt-share bus-plan-check
-BAD_INPUT_CHECKS = prerequisites-bad route-check-bad equivalence-bad flat-timing-bad clock-spread-bad slvt-share-bad bus-plan-check-bad \
+BAD_INPUT_CHECKS = prerequisites-bad route-check-bad equivalence-bad flat-timing-bad flat-rows-bad clock-spread-bad slvt-share-bad bus-plan-check-bad \
   handoff-manifest-bad layout-picture-bad
 
 CI_STEPS = prerequisites test-model signoff-lock $(foreach l,$(LEVELS),function-$(l)) $(LAYOUT_STEPS) $(CI_TARGETS) $(OWN_CHECKS) \

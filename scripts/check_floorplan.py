@@ -384,17 +384,28 @@ def main():
 
     for line in sorted(set(check.passes)):
         print("pass: " + line)
+    # A row holds its item to the figure that it gives: its reason must begin
+    # with the failure's own text after the item.
     listed = read_pending(args.pending, level) if args.pending else {}
     failures = []
+    failed_keys = set()
     for line in check.failures:
-        key = line.split(":")[0].replace(" ", "_")
-        if key in listed:
+        item, _, detail = line.partition(": ")
+        key = item.replace(" ", "_")
+        failed_keys.add(key)
+        if key in listed and listed[key].startswith(detail):
             print("pending: %s (%s)" % (line, listed[key]))
+        elif key in listed:
+            print("FAIL: %s, but its row gives another figure (%s)" % (line, listed[key]))
+            failures.append(line)
         else:
             print("FAIL: " + line)
             failures.append(line)
+    for key in sorted(set(listed) - failed_keys):
+        print("FAIL: %s passes, but check_floorplan.%s.%s is pending (stale row)" % (key, level, key))
+        failures.append(key)
     print("%s: %d checks, %d failed, %d pending" % (level, len(check.passes) + len(check.failures), len(failures),
-                                                  len(check.failures) - len(failures)))
+                                                  len(check.failures) - len(set(failures) & set(check.failures))))
     return 1 if failures else 0
 
 

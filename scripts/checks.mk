@@ -211,3 +211,15 @@ slvt-share-bad:
 	mkdir -p $(SPREAD_DIR)/bad
 	$(call slvt_bad_case,mcr_block,SLVT FAIL: 30.0% of the unit's 50 cells)
 	$(call slvt_bad_case,mcr_block.empty,no standard cells)
+
+# The flat summary must fail on a functional SS session with a setup miss of
+# -150 ps at a register that the row of that item does not name.
+FLAT_ROWS_BAD = $(FLAT_DIR)/rows_bad
+.PHONY: flat-rows-bad
+flat-rows-bad:
+	$(PYTHON) tests/cases/flat_miss.py $(FLAT_DIR)/func.SS $(FLAT_ROWS_BAD)/func.SS \
+	  --endpoint 'u_block3/u_egress.beat[1]$$_DFF_P_/D' --slack -150
+	if $(PYTHON) scripts/flat_summary.py --pending tests/cases/flat_pending --out $(FLAT_ROWS_BAD)/summary.txt \
+	    $(FLAT_ROWS_BAD)/func.SS > $(FLAT_ROWS_BAD)/run.log 2>&1; then \
+	  cat $(FLAT_ROWS_BAD)/run.log; echo "flat summary passed a miss that its row does not name"; exit 1; fi
+	grep "FAIL: .* does not name" $(FLAT_ROWS_BAD)/run.log

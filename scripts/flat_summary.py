@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from route_check import END_ROW, FIGURE_TOLERANCE_PS, SLACK_ROW, names_endpoint
+
 CHECKS = {"SS": ["setup", "hold"], "FF": ["hold"]}
 SEGMENTS = [
     "pb_in:u_pb_stage1", "u_pb_stage1:u_pb_stage2", "u_pb_stage2:pb_out",
@@ -66,14 +68,42 @@ def report_worst(path):
     return min(slacks)
 
 
+# rows 'flat.mcr_top.CHECK/MODE/CORNER FIGURE ps at ENDPOINT, reason' and
+# 'flat.mcr_top.unconstrained/MODE/CORNER N endpoints, reason'
 def read_pending(path):
     listed = {}
     with open(path) as rows:
         for row in rows:
             words = row.split(None, 1)
-            if words and words[0].startswith("flat."):
-                listed[words[0]] = words[1].strip() if len(words) > 1 else ""
+            if not words or not words[0].startswith("flat."):
+                continue
+            reason = words[1].strip() if len(words) > 1 else ""
+            if words[0].startswith("flat.mcr_top.unconstrained/"):
+                match = re.match(r"^(\d+) endpoints?\b", reason)
+                if not match:
+                    raise Unparsed("%s: %s does not begin with its count" % (path, words[0]))
+                listed[words[0]] = (int(match.group(1)), None, reason)
+            else:
+                match = SLACK_ROW.match(reason)
+                if not match:
+                    raise Unparsed("%s: %s does not begin with 'FIGURE ps at ENDPOINT'" % (path, words[0]))
+                listed[words[0]] = (float(match.group(1)), match.group(2), reason)
     return listed
+
+
+# failing endpoints of a session's endpoint list, which must hold all of them
+def failing_endpoints(path, count):
+    if not os.path.exists(path):
+        raise Unparsed("%s is missing" % path)
+    failing = []
+    with open(path) as lines:
+        for line in lines:
+            row = END_ROW.match(line.strip())
+            if row and row.group(5) == "VIOLATED":
+                failing.append((min(float(row.group(4)), -0.01), row.group(1)))
+    if len(failing) < count:
+        raise Unparsed("%s lists %d of %d failing endpoints" % (path, len(failing), count))
+    return sorted(failing)
 
 
 def main():
@@ -83,8 +113,12 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    listed = read_pending(args.pending)
     failures = []
+    try:
+        listed = read_pending(args.pending)
+    except Unparsed as error:
+        listed = {}
+        failures.append("unparsed: %s" % error)
     notes = []
     rows = []
     segment_rows = {}
@@ -111,7 +145,8 @@ def main():
                     raise Unparsed("%s: its report's worst %s slack %.1f differs from %.1f" % (folder, check, reported,
                                                                                               worst))
                 key = "flat.mcr_top.%s/%s/%s" % (check, mode, corner)
-                state = judge(key, worst < 0, listed, failures, notes, "%s slack %.1f ps" % (key, worst))
+                failing = failing_endpoints(os.path.join(folder, check + "_endpoints.rpt"), count) if worst < 0 else []
+                state = judge(key, failing, listed, failures, notes, "%s slack %.1f ps" % (key, worst))
                 rows.append([mode, corner, check, "%.1f" % worst, "%.1f" % total, str(count), str(unconstrained),
                              state])
                 parts = [figures.get("part_%s_%s" % (check, part)) for part in PARTS]
@@ -125,7 +160,7 @@ def main():
                             raise Unparsed("%s: no %s slack of segment %s" % (folder, check, segment))
                         segment_rows.setdefault(segment, {})["%s %s" % (check, corner)] = segments[(segment, side)][0]
             key = "flat.mcr_top.unconstrained/%s/%s" % (mode, corner)
-            judge(key, unconstrained > 0, listed, failures, notes, "%s: %d endpoints" % (key, unconstrained))
+            judge(key, unconstrained, listed, failures, notes, "%s: %d endpoints" % (key, unconstrained))
             notes.append("%s %s: %.0f s, mean clk arrival %.1f ps" % (mode, corner, seconds, mean))
         except Unparsed as error:
             failures.append("unparsed: %s" % error)
@@ -150,14 +185,33 @@ def main():
     return 1 if failures else 0
 
 
+# A row holds its item to its figure and to the endpoint that it names: a
+# count for unconstrained endpoints, else the worst slack within the
+# tolerance and every failing endpoint named.
 def judge(key, failing, listed, failures, notes, text):
-    if failing and key in listed:
-        notes.append("pending: %s (%s)" % (text, listed[key]))
+    row = listed.get(key)
+    if failing and row:
+        figure, named, reason = row
+        if named is None:
+            problem = "" if failing == figure else "its row gives %d" % figure
+        else:
+            others = [endpoint for _, endpoint in failing if not names_endpoint(named, endpoint)]
+            own = [slack for slack, endpoint in failing if names_endpoint(named, endpoint)]
+            if others:
+                problem = "%d failing endpoints that its row does not name, first %s" % (len(others), others[0])
+            elif abs(own[0] - figure) > FIGURE_TOLERANCE_PS:
+                problem = "its row gives %.1f ps at %s" % (figure, named)
+            else:
+                problem = ""
+        if problem:
+            failures.append("%s, but %s" % (text, problem))
+            return "FAIL"
+        notes.append("pending: %s (%s)" % (text, reason))
         return "pending"
     if failing:
         failures.append(text)
         return "FAIL"
-    if key in listed:
+    if row:
         failures.append("%s passes, but signoff/pending lists it" % key)
         return "listed"
     return "met"

@@ -484,8 +484,10 @@ Clocking
 Every partition's tree is balanced to its clock pin. The top's tree reaches
 each partition pin early by that partition's insertion delay, so clock
 arrivals at port and station registers stay within 120 ps through all
-levels. Clock buffers are LVT, and flops are LVT except block input registers
-that take SLVT to meet setup. ``axi_clk`` has a separate tree in the
+levels. Clock buffers are LVT, and flops are LVT except where synthesis or a
+repair takes the SLVT twin to meet setup (302 of 15,190 flops in a block, 110
+of 3,865 in the ingress and 609 of the top's own 2,278, as routed in block_39,
+ingress_22 and top_79). ``axi_clk`` has a separate tree in the
 top, confined to the bridge, and its rising edge is balanced with ``clk`` at
 the bridge's registers.
 

@@ -3,7 +3,7 @@ Project checks
 ==============
 
 Every flop of the unit is an ASAP7 scan flop (``SDFH``), and every clock gate
-is an ``ICGx1_ASAP7_75t_L`` with its SE pin on ``scan_en``. The chains are
+is an ASAP7 ICG with its SE pin on ``scan_en``. The chains are
 stitched by location after global placement: four in each block, two in the
 ingress and two of the top's own (bit 0 on ``clk``, bit 1 on ``axi_clk``). The
 top joins the partitions' chains to its twenty ``scan_in`` and ``scan_out``
@@ -24,7 +24,7 @@ Checks
      - Command
      - Fails on
    * - scan flush
-     - Every chain of a level's stitched netlist carries a known pattern from
+     - Every chain of a level's final netlist carries a known pattern from
        ``scan_in`` to ``scan_out`` in exactly its length, true or inverted as
        the netlist says, and the chains hold every scan flop of the level.
      - ``make scan-flush LEVEL=mcr_block`` (also ``mcr_ingress``,
@@ -34,7 +34,8 @@ Checks
        without scan, a missing netlist or cell model, a netlist line that
        cannot be read, a simulator error, a run past 20 minutes
    * - scan flush, bad input
-     - The scan flush fails on two broken copies of the level's netlist.
+     - The scan flush fails on three broken copies of the level's final
+       netlist.
      - ``make scan-flush-bad LEVEL=...``
      - a broken copy that passes, or fails for another reason
    * - four-state reset
@@ -49,13 +50,14 @@ Checks
      - ``make xcheck-bad``
      - a run without the core reset that passes
    * - route check
-     - The router's DRC reports, the final setup and hold slack at each
-       corner and the wiring of the final layout are clean, or each miss is
-       listed in ``signoff/pending``.
+     - The router's DRC reports, every failing endpoint at each corner and
+       the wiring of the final layout are clean, or each miss is listed in
+       ``signoff/pending`` by a row that names its endpoint and figure.
      - ``make mcr_block-route-check`` (also ``mcr_ingress``, ``mcr_top``)
      - a violation, a negative slack or an unrouted net that is not listed,
-       a listed item that no longer fails, a missing or unreadable report,
-       reports of different runs
+       a failing endpoint that its row does not name, a figure more than
+       0.5 ps off its row's, a listed item that no longer fails, a missing or
+       unreadable report, reports of different runs
    * - route check, bad input
      - The route check fails on crafted reports and passes once their
        misses are listed.
@@ -103,21 +105,22 @@ the SLVT share work in ``build/checks_spread/``.
 Scan flush
 ==========
 
-``scripts/scan_flush.py`` reads the stitched netlist and traces each chain
+``scripts/scan_flush.py`` reads the final netlist and traces each chain
 from its ``scan_in`` bit. A chain goes through buffers and inverters to the
 next SI pin, on from that flop's QN, and through a partition along the
 partition's own chain, until it reaches a ``scan_out`` bit. Exactly one scan
 input must be reached from each net. The scan flops have only QN, so each
 flop inverts, and the output is expected inverted where the flops and
-inverters of a chain add up to an odd count. The netlist of ``mcr_top`` is
-written from its DEF (``scripts/def_netlist.tcl``), and the partitions'
-netlists are read with it, so its twenty chains are flushed through all five
-partition instances. ``SCAN_STAGE=final`` takes the routed netlists in place
-of the placed ones.
+inverters of a chain add up to an odd count. Each partition's netlist is
+``build/LEVEL/final.v``, written by the finish stage. The netlist of
+``mcr_top`` is written from its ``final.def`` (``scripts/def_netlist.tcl``),
+and the partitions' final netlists are read with it, so its twenty chains are
+flushed through all five partition instances.
 
 The cells are modelled from the kit's Liberty (TT, LVT, RVT and SLVT) by
 yosys ``read_liberty``. That reader skips the clock gates, whose model is
-``scripts/icg_cells.v``. The SRAM macros enter as empty shells from their
+``scripts/icg_cells.v``. Every other ICG size and threshold in the netlist
+(the repairs resize some) is modelled as that gate. The SRAM macros enter as empty shells from their
 Liberty, and tap cells as empty modules.
 
 The generated testbench holds ``scan_en`` at 1 and the other inputs at 0, and
@@ -168,9 +171,10 @@ high throughout, which ``xcheck-bad`` uses.
 Results
 =======
 
-The runs below were made on the working tree at commit 18fc369: the placed
-netlists of both partitions (``make views``), and the top's DEF after its
-global routing. The RTL is that of the same commit.
+The runs below were made by ``make signoff`` on a clean checkout of commit
+e045ac3, which rebuilt block_39, ingress_22 and top_79 with the DEF and GDS
+files of release 1.1, byte for byte. Times are those of the same checks run
+alone on the same netlists.
 
 .. list-table::
    :header-rows: 1
@@ -184,82 +188,81 @@ global routing. The RTL is that of the same commit.
      - Time
      - Result
    * - ``mcr_block``
-     - ``build/mcr_block/placed.v``
+     - ``build/mcr_block/final.v``
      - 4
      - 15,190
      - 3,798
-     - 7 s
+     - 10 s
      - pass
    * - ``mcr_ingress``
-     - ``build/mcr_ingress/placed.v``
+     - ``build/mcr_ingress/final.v``
      - 2
-     - 3,336
-     - 1,668
+     - 3,865
+     - 1,933
      - 4 s
      - pass
    * - ``mcr_top``
-     - written from ``build/mcr_top/placed.def``, with both partitions
+     - written from ``build/mcr_top/final.def``, with both partitions
      - 20
-     - 66,374
+     - 66,903
      - 3,798
-     - 16 s
+     - 52 s
      - pass
 
 In the top, the ``clk`` chain holds 2,093 flops and the ``axi_clk`` chain 185.
-The ingress chains hold 6 and 10 inverters that placement added, and both
-come out true.
+The chains hold between 0 and 12 inverters that the flow added.
 
-Each scan flush was also run on its two broken copies, made by
-``tests/cases/scan_break.py`` on the flop halfway down the netlist, and failed
-on each as follows.
+Each scan flush was also run on three broken copies of its final netlist,
+made by ``tests/cases/scan_break.py``, and failed on each as follows. The
+first two change the flop halfway down the netlist. The third ties low the
+input of the first buffer, by name, that drives scan-flop SE pins and is not
+in the level's placed netlist, so that a flush of the placed netlist cannot
+see it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 22 64
 
    * - Level
      - Fault
      - Report
    * - ``mcr_block``
      - SI tied low
-     - chain 3 ends after 2983 flops at net _12044_, which reaches no scan
+     - chain 3 ends after 2995 flops at net _12044_, which reaches no scan
        input; 11392 scan flops on chains, 15190 in the netlist
    * - ``mcr_block``
      - SE tied low
      - chain 3: 44 of 44 bits wrong, first at cycle 3798 (x for 1)
+   * - ``mcr_block``
+     - ``rebuffer29901`` input tied low
+     - chain 2: 44 of 44 bits wrong, first at cycle 3797 (x for 0)
    * - ``mcr_ingress``
      - SI tied low
-     - chain 0 ends after 463 flops at net _01774_, which reaches no scan
-       input; 1668 scan flops on chains, 3336 in the netlist
+     - chain 0 ends after 1535 flops at net _02376_, which reaches no scan
+       input; 1933 scan flops on chains, 3865 in the netlist
    * - ``mcr_ingress``
      - SE tied low
-     - chain 0: 9 of 38 bits wrong, first at cycle 1668 (0 for 1)
+     - chain 0: 29 of 38 bits wrong, first at cycle 1933 (1 for 0)
+   * - ``mcr_ingress``
+     - ``load_slew11802`` input tied low
+     - chain 1: 38 of 38 bits wrong, first at cycle 1933 (x for 0)
    * - ``mcr_top``
      - SI tied low
-     - chain 0 ends after 224 flops at net _01046_, which reaches no scan
-       input; 64281 scan flops on chains, 66374 in the netlist
+     - chain 0 ends after 306 flops at net _01017_, which reaches no scan
+       input; 64810 scan flops on chains, 66903 in the netlist
    * - ``mcr_top``
      - SE tied low
      - chain 0: 9 of 92 bits wrong, first at cycle 2093 (1 for 0)
+   * - ``mcr_top``
+     - ``hold15444`` input tied low
+     - chain 0: 9 of 92 bits wrong, first at cycle 2093 (1 for 0)
 
-The four-state check fails on the current RTL. The bench's verdict is clean
-(ID read at ``clk`` cycle 39 from the start, the cell's four beats on ``eg2``
-by cycle 123, no unknown control output), but the simulator exits 1 because
-the assertion at line 219 of ``rtl/mcr_block.sv`` fails at the first clock
-edge (time 1000) in ``mcr_xcheck_tb.dut.u_block0``, and likewise in each
-block. The simulator's message is quoted in ``tools/README.rst``.
-
-The three credit assertions of ``mcr_block`` are disabled on
-``!rst_n || reset``, which is X until the top's reset pipeline has sampled
-``rst_n``, so they are not disabled at that edge and ``credits_owed <= 64``
-evaluates to X. With those assertions disabled on ``rst_n !== 1'b1 ||
-reset !== 1'b0``, as the ingress's are, a scratch copy passes with exit code
-0. The check stays listed as a miss until the RTL is changed.
-
-Without the core reset (``make xcheck-bad``) the check fails as it must: 5,200
-unknown samples, the first at ``clk`` cycle 16 on ``mci_ready`` and on
-``egN_valid``, ``egN_sop`` and ``egN_eop`` of every block, and the cell does
-not come through.
+The four-state check passes. ID reads 0x4D435201 with OKAY at ``clk`` cycle
+39 from the start, the cell's four beats leave on ``eg2`` by cycle 124, and
+no control output is unknown in the 400 cycles. Without the core reset
+(``make xcheck-bad``) the check fails as it must: 5,200 unknown samples, the
+first at ``clk`` cycle 16 on ``mci_ready`` and on ``egN_valid``, ``egN_sop``
+and ``egN_eop`` of every block, and the cell does not come through.
 
 Not covered
 ===========
@@ -267,24 +270,32 @@ Not covered
 The flush is a zero-delay simulation without SDF, so shift timing and hold
 are left to sign-off's shift mode. It does not tell a chain that mixes
 ``clk`` and ``axi_clk`` flops, since both clocks shift in phase. Capture mode
-is not simulated. The top's netlist was taken before its clock tree and
-routing, and the partitions' before theirs. The four-state check covers the
-release of both resets together only. Each reset alone, in mid-traffic, is
-left to the unit testbench.
+is not simulated. The four-state check runs the RTL, not a netlist, and
+covers the release of both resets together only. Each reset alone, in
+mid-traffic, is left to the unit testbench.
 
 Route check
 ===========
 
 Every level's flow ends with the router's DRC reports, timing reports at
-both corners and the final layout in ``build/LEVEL/``.
-``scripts/route_check.py`` reads them as the flow left them, without running
-any stage, and judges the items below. An item that fails passes only where
-``signoff/pending`` has a row with exactly its key, such as::
+both corners, a list of every failing endpoint and the final layout in
+``build/LEVEL/``. The finish stage writes the list, ``final_failing.rpt``,
+with one section for setup and one for hold at each corner, each holding
+every endpoint whose slack is negative. ``scripts/route_check.py`` reads them
+as the flow left them, without running any stage, and judges the items
+below. An item that fails passes only where ``signoff/pending`` has a row
+with its key that names what fails and its figure::
 
-    flow.mcr_ingress.setup/SS  reason
+    flow.mcr_ingress.setup/SS  -10.8 ps at pbf_out[*], reason
+    flow.mcr_block.route_drc  3 violations, reason
 
-A row of this kind under which nothing fails is stale and fails the check,
-so the list stays current. Rows with other keys are left alone.
+A slack row begins with the worst slack and the endpoint it names: a pin, an
+instance (any of its pins) or a bus as ``name[*]``. The item then passes as
+listed only if every failing endpoint of that check and corner is named and
+the worst slack is within 0.5 ps of the row's figure, either way. A DRC or
+unrouted row begins with its count, which must equal the count found. A row
+of this kind under which nothing fails is stale and fails the check, so the
+list stays current. Rows with other keys are left alone.
 
 .. list-table::
    :header-rows: 1
@@ -301,37 +312,39 @@ so the list stays current. Rows with other keys are left alone.
      - either report lists a violation
    * - setup
      - ``flow.LEVEL.setup/CORNER``
-     - ``final_timing.rpt`` (partitions), ``final_setup.rpt`` (top)
-     - the worst slack at that corner is negative
+     - ``final_failing.rpt``, checked against ``final_timing.rpt``
+       (partitions) or ``final_setup.rpt`` (top)
+     - an endpoint's slack at that corner is negative
    * - hold
      - ``flow.LEVEL.hold/CORNER``
-     - ``final_hold.slow.rpt`` and ``final_hold.fast.rpt`` (partitions),
-       ``final_hold_ss.rpt`` and ``final_hold_ff.rpt`` (top)
-     - the worst slack at that corner is negative
+     - ``final_failing.rpt``, checked against ``final_hold.slow.rpt`` and
+       ``final_hold.fast.rpt`` (partitions) or ``final_hold_ss.rpt`` and
+       ``final_hold_ff.rpt`` (top)
+     - an endpoint's slack at that corner is negative
    * - unrouted nets
      - ``flow.LEVEL.unrouted``
      - ``final.def``
      - a net with two or more connections has no wiring
 
-CORNER is ``SS`` or ``FF``, taken from the corner that each reported path
-names (``slow`` and ``ss`` read as SS, ``fast`` and ``ff`` as FF). Only the
-corners that a report holds are judged. The partitions' setup report gives
-the worst paths over both corners, and so far all of them are at SS.
+CORNER is ``SS`` or ``FF`` (``slow`` and ``ss`` read as SS, ``fast`` and
+``ff`` as FF), and both corners are judged for setup and hold. The worst
+negative slack of each corner in the full reports must appear in the list,
+so a list that lost a corner or a path fails the check.
 
-The check also fails on a missing report, a line of a DRC report that is not
-part of a violation, a slack without its corner or endpoint, a timing report
-without any path, a layout without a closed ``NETS`` section, and a timing
-report or layout that is older than the router's DRC report, which would mix
-two runs.
+The check also fails on a missing report, a line of a DRC report or of the
+list that it does not know, a slack without its corner or endpoint, a timing
+report without any path, a row that does not begin with its figure, a layout
+without a closed ``NETS`` section, and a report or layout that is older than
+the router's DRC report, which would mix two runs.
 
 Bad input
 ---------
 
 ``tests/cases/bad/route/`` holds crafted reports of ``mcr_block``: one short
 on M3, a setup path at -3.2 ps at SS, hold at +2.0 ps at SS and -1.5 ps at
-FF, and a layout with one two-pin net that has no wiring. ``make
-route-check-bad`` copies them to ``build/checks/route_bad/`` and runs the
-check five times.
+FF, their failing-endpoint list, a layout with one two-pin net that has no
+wiring, and variants of these. ``make route-check-bad`` copies them to
+``build/checks/route_bad/`` and runs the check ten times.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +354,19 @@ check five times.
      - Outcome, as required
    * - pending list with a row for hold at SS and none for the misses
      - fails on the four misses and the stale row
-   * - pending list with a row for each of the four misses
+   * - pending list with a row for each of the four misses, with their
+       figures and endpoints
      - passes, with four items listed
+   * - the setup miss at -150 ps at ``u_egress.beat[1]``, the net wired,
+       judged against the project's own ``signoff/pending``
+     - fails, a failing endpoint that ``flow.mcr_block.setup/SS`` does not
+       name
+   * - the setup miss at -4.0 ps under its row of -3.2 ps
+     - fails, more than 0.5 ps past the row's figure
+   * - a row of -6.0 ps over the miss of -3.2 ps
+     - fails, stale figure
+   * - a list without its section for hold at FF
+     - fails, hold/FF not listed
    * - a DRC report that does not exist
      - fails, report missing
    * - a DRC report with a summary line
@@ -353,13 +377,12 @@ check five times.
 Results
 -------
 
-The check was run on the working tree at commit 90f6236, with the layouts of
-runs ``block_11`` and ``ingress_10`` and the top's clean rebuild on the
-current partition views.
+The check was run by ``make signoff`` on a clean checkout of commit e045ac3,
+on block_39, ingress_22 and top_79 as it rebuilt them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 12 12 18 16
+   :widths: 14 14 14 14 14 14 16
 
    * - Level
      - Router violations
@@ -370,46 +393,44 @@ current partition views.
      - Result
    * - ``mcr_block``
      - 0 and 0
-     - 0.1 ps
-     - 4.3 ps
-     - 1.7 ps
-     - 0 of 57,045
+     - -1.0 ps, 4 endpoints, listed
+     - none failing
+     - -0.5 ps, 1 endpoint, listed
+     - 0 of 56,009
      - pass
    * - ``mcr_ingress``
-     - 1 and 1
-     - -14.5 ps
-     - -11.3 ps
-     - -8.6 ps
-     - 0 of 20,186
-     - fail, 4 items
+     - 0 and 0
+     - -10.8 ps, 576 endpoints, listed
+     - -10.9 ps, 576 endpoints, listed
+     - -8.9 ps, 576 endpoints, listed
+     - 0 of 20,072
+     - pass
    * - ``mcr_top``
      - 0
-     - -4.1 ps
-     - 16.7 ps
-     - 0.9 ps
-     - 0 of 28,247
-     - fail, 1 item
+     - none failing
+     - none failing
+     - none failing
+     - 0 of 27,262
+     - pass
 
-The ingress fails on four items that ``signoff/pending`` does not yet list
-under these keys. The router's violation in both reports is the V5 cut
-spacing marker on the feedthrough net ``pbf_out[155]`` that sign-off lists
-under a separate key. Every setup and hold path of the ingress's final reports
-is a feedthrough from ``pbf_in`` to ``pbf_out``. The final report times it
-against both port budgets, while the ECO stage keeps it out of repair
-because sign-off's window there is wider. The ECO stage's report, without
-the feedthrough, ends at 8.4 ps of setup slack. The top's rebuild misses
-setup by 4.1 ps at the bridge's ``u_core.answer_rdata[28]`` register. On
-the earlier routed top of run ``top_14`` the check passed (setup 5.1 ps,
-hold 15.8 ps and 4.9 ps, no violation, 0 of 30,430 nets unrouted).
+Every failing endpoint in both partitions is a ``pbf_out`` bit of the
+passing-bus feedthrough, which the router's timer reads narrower than
+sign-off. Sign-off's whole runs meet setup and hold on it (the ``flow.*``
+rows of ``signoff/pending`` give the figures). No endpoint fails setup at FF.
 
 Not covered
 -----------
 
 A net counts as routed once it has any wiring, so an open inside a routed
 net is left to sign-off's routing check. The slack is the flow's own, on its
-extraction and with its constraints, and only the paths that the reports
-list are read, which hold the worst of each path group. Antenna reports are
-not read.
+extraction and with its constraints. Antenna reports are not read.
+
+The floorplan check and the flat timing summary hold their rows in the same
+way. A ``check_floorplan.LEVEL.ITEM`` row passes a failure only where its
+reason begins with the failure's own text, and a ``flat.mcr_top.*`` row names
+the worst slack and endpoint, or the count of unconstrained endpoints, as
+above. ``make check-bad`` and ``make flat-rows-bad`` show each failing on a
+row that gives another figure or endpoint.
 
 Equivalence
 ===========
@@ -442,45 +463,40 @@ taken by default beyond the physical cells above.
 Results
 -------
 
-The runs were made on the working tree at commit 90f6236 with the netlists
-of runs ``block_11`` and ``ingress_10`` and of the top's rebuild, at four
-threads.
+The runs were made by ``make signoff`` on a clean checkout of commit e045ac3,
+on the final netlists of block_39, ingress_22 and top_79, at four threads.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 22 22 14 26
 
    * - Level
-     - Cells compared
+     - Standard cells
      - Boxes
      - Time
      - Result
    * - ``mcr_block``
-     - 54,359
+     - 53,306
      - 19 SRAM macros
-     - 50 s
+     - 37 s
      - equivalent
    * - ``mcr_ingress``
-     - 17,664
+     - 17,538
      - 12 SRAM macros
-     - 5 s
+     - 4 s
      - equivalent
    * - ``mcr_top``
-     - 21,132
+     - 20,142
      - 5 partitions
-     - 2 s
+     - 1 s
      - equivalent
 
-The cells are those of the netlist copy. Fill and tap cells (232,876 in the
-block, 127,082 in the ingress, 1,285,272 in the top) were taken out. The
-reference and the copy take a few seconds more. The top's netlist of run
-``top_14`` (23,315 cells), those of two earlier rounds of the rebuild and
-one written from a placed layout of the rebuild (``placed.def``) were also
-proved equivalent, in 2 s each.
+The cells are the routed layout's standard cells, as the SLVT share counts
+them. Fill and tap cells (234,602 in the block) were taken out of the copy.
+The reference and the copy take a few seconds more.
 
 ``make equivalence-bad`` copies the ingress netlist with its first ``AND2x2``
-changed to ``OR2x2`` (instance ``_11673_``). The check fails on it as not
-equivalent in 4 s, at the write enable of ``u_staging.g_word[0].u_rf.u_macro``.
+changed to ``OR2x2``. The check fails on it as not equivalent in 3 s.
 
 Not covered
 -----------
@@ -573,9 +589,8 @@ below.
 Results
 -------
 
-The run was made on the working tree at commit 90f6236, with the layouts of
-runs ``block_11`` and ``ingress_10`` and the top's rebuild on the current
-partition views. It took 30 s.
+The run was made by ``make signoff`` on a clean checkout of commit e045ac3,
+on block_39, ingress_22 and top_79.
 
 .. list-table::
    :header-rows: 1
@@ -587,21 +602,19 @@ partition views. It took 30 s.
      - Spread
      - Result
    * - SS
-     - 635.5 ps, ``u_pb_stage2``
-     - 746.0 ps, ``u_block2`` bus input
-     - 110.5 ps
+     - 588.3 ps, ``u_pb_stage2``
+     - 629.6 ps, ``u_ingress`` bus output
+     - 41.3 ps
      - pass
    * - FF
-     - 404.3 ps, ``u_db_station``
-     - 448.0 ps, ``u_block1`` and ``u_block2`` egress
-     - 43.7 ps
+     - 355.3 ps
+     - 382.7 ps
+     - 27.4 ps
      - pass
 
-At SS the blocks' port registers lie between 706.3 ps (``u_block0``) and
-746.0 ps (``u_block2``), the ingress's between 699.1 and 714.5 ps, and the
-stations between 635.5 and 698.2 ps. ``u_pb_stage2`` is 47 ps earlier than
-any other station. On the earlier routed top of run ``top_14`` the same
-check gave 93.8 ps at SS.
+At SS the blocks' port registers lie between 598.7 ps (``u_block3``) and
+625.6 ps (``u_block1``), the ingress's between 611.8 and 629.6 ps, and the
+stations between 588.3 and 605.8 ps.
 
 Not covered
 -----------
@@ -639,7 +652,7 @@ fail with no standard cells.
 Results
 -------
 
-The run was made on the same layouts as the clock spread, in 5 s.
+The run was made on the same layouts as the clock spread.
 
 .. list-table::
    :header-rows: 1
@@ -653,29 +666,28 @@ The run was made on the same layouts as the clock spread, in 5 s.
      - Taps
    * - ``mcr_top``
      - 1
-     - 21,127
-     - 6,407
-     - 30.3%
+     - 20,142
+     - 7,994
+     - 39.7%
      - 10,756
    * - ``mcr_block``
      - 4
-     - 54,340
-     - 3,884
+     - 53,306
+     - 3,773
      - 7.1%
      - 4,282
    * - ``mcr_ingress``
      - 1
-     - 17,652
-     - 2,164
-     - 12.3%
-     - 3,933
+     - 17,538
+     - 1,484
+     - 8.5%
+     - 2,790
    * - unit
      -
-     - 256,139
-     - 24,107
-     - 9.4%
+     - 250,904
+     - 24,570
+     - 9.8%
      -
 
-The unit passes at 9.4%. The top alone is at 30.3%. Of its 6,407 SLVT
-cells, about 5,000 are buffers, inverters and delay cells, and 1,181 are
-scan flops.
+The unit passes at 9.8%. The top alone is at 39.7%, and 609 of its 2,278
+flops are SLVT.

@@ -372,3 +372,47 @@ them. It rebuilt the top from its floorplan first, because the scan flush of
 database, with the same bytes and a newer date. The rebuilt top's DEF and
 GDS equal those that the whole run judged, byte for byte, and flat timing
 ran again on it with the same figures.
+
+Checks on the final netlists
+----------------------------
+
+After release 1.1 the scan flush was moved to the final netlists of every
+level and the route check, the floorplan check and the flat timing summary
+were made to hold each pending row to its endpoint and figure (run record
+Checks on the handed-over netlists and rows held to their figures). One
+``make signoff`` on a clean checkout of commit e045ac3, with an empty HOME
+and the locked limits beside the checkout, passed its 40 steps in 6,329 s
+(105.5 min) on 15 cores, beside a CI run of the same code::
+
+    SIGNOFF PASS mcr_block: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcr_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mcr_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+=============  ===========  =======  ========  ==========================================
+Level          Layout       Verdict  Time      Main figures
+=============  ===========  =======  ========  ==========================================
+mcr_block      block_39     PASS     28 min    setup +1.3 ps, 252.6 mW, 24,400 um2
+mcr_ingress    ingress_22   PASS     12 min    setup +18.9 ps, 136.9 mW, 11,477 um2
+mcr_top        top_79       OPEN     44 min    setup +7.7 ps, hold +2.7 ps, 1,171.8 mW,
+                                               drop 7.83% and 8.21% (tool: row)
+=============  ===========  =======  ========  ==========================================
+
+Every level's rebuilt DEF and GDS equal those of the working build byte for
+byte, and so those of release 1.1, so no layout changed. The record check
+held every level's figures to ``runs/signoff.csv`` (19 of 19). The top's IR
+check was tried again with the same command and reads as before::
+
+    OPEN  ir           0 of 2 items passed, 1182 s
+            fail drop/VDD: 7.8294 % (at most 2), 54.8 mV at u_block2 (450.504, 89.625) [open: tool: ...]
+            fail drop/VSS: 8.2107 % (at most 2), 57.5 mV at u_block2 (450.504, 89.241) [open: tool: ...]
+
+The project's checks in the same run all passed, each also on its bad
+input: the IR stand-in at 1.614% and 1.893%; power by group; the four-state
+check; the scan flush of every level's final netlist (4, 2 and 20 chains,
+15,190, 3,865 and 66,903 flops) and its three bad cases at each level; the
+route check of every level, with the block's four and the ingress's 576
+failing feedthrough bits listed by their rows, and its ten bad cases; the
+equivalence of every level; flat timing at +5.6 ps of setup and +4.2 ps of
+hold, and its planted-miss case; the clock spread at 41.3 ps at SS and
+27.4 ps at FF; the SLVT share at 9.8% of 250,904 cells; and the bus plan.
+No release run was made, since this is no release.

@@ -114,8 +114,13 @@ Not covered
 
 The four-state reset check still runs the RTL, as its definition says, not a
 netlist. The floorplan check reads the placed layout, as the requirements
-set it, and the scan chains of the final layout are left to the flush. The
-views step after placement writes each partition's LEF abstract to the same
-file as the finish stage; the two are equal byte for byte on these layouts,
-but the newer date makes ``make`` rebuild the top once after the checks have
-run.
+set it, and the scan chains of the final layout are left to the flush.
+
+The views step after placement also wrote each partition's LEF abstract, to
+the same file as the finish stage. On these layouts the two were equal byte
+for byte, but the views step runs after the finish stage (for the floorplan
+check, the early run and now the flush's third bad case), so the file that
+the top reads and the hand-off ships was the placed abstract, and its newer
+date made ``make`` rebuild the top once after the checks. The views step now
+writes only the placed DEF and netlist, and ``make -n handoff`` after it
+runs no layout stage.

@@ -82,6 +82,15 @@ Changes
   item passes fails as stale. Flat rows are held as the route check's, against
   each session's endpoint list.
 
+- The views step after placement also wrote each partition's LEF abstract,
+  to the same file as the finish stage. The views step runs after the finish
+  stage (for the floorplan check, the early run and the flush's third bad
+  case), so the file that the top reads and the hand-off ships was the placed
+  abstract. The two were equal byte for byte on these layouts, but the newer
+  date made ``make`` rebuild the top once after the checks. The views step now
+  writes only the placed DEF and netlist, and ``make -n handoff`` after it runs
+  no layout stage.
+
 Results
 -------
 
@@ -115,12 +124,3 @@ Not covered
 The four-state reset check still runs the RTL, as its definition says, not a
 netlist. The floorplan check reads the placed layout, as the requirements
 set it, and the scan chains of the final layout are left to the flush.
-
-The views step after placement also wrote each partition's LEF abstract, to
-the same file as the finish stage. On these layouts the two were equal byte
-for byte, but the views step runs after the finish stage (for the floorplan
-check, the early run and now the flush's third bad case), so the file that
-the top reads and the hand-off ships was the placed abstract, and its newer
-date made ``make`` rebuild the top once after the checks. The views step now
-writes only the placed DEF and netlist, and ``make -n handoff`` after it
-runs no layout stage.

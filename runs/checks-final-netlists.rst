@@ -114,7 +114,10 @@ mcr_top       20 chains, 66,903     3 of 3                  pass, nothing failin
 ``make route-check-bad`` passed with all ten cases, ``make check-bad`` with
 both, and ``make flat-rows-bad`` with its one. ``make signoff`` on a clean
 checkout of commit e045ac3 gave the same figures in every check (run record
-Whole sign-off runs, Checks on the final netlists). Flat timing passed in both modes
+Whole sign-off runs, Checks on the final netlists). CI on a clean clone of commit 0b1d504, which
+adds the views change, passed its 44 steps in 42.1 min with the same DEF,
+GDS and LEF files, and ``make -n handoff`` in that clone afterwards runs no
+layout stage. Flat timing passed in both modes
 at SS and FF. No check now fails on the layouts, so no layout change and no
 ECO followed.
 

@@ -774,9 +774,9 @@ partition answers as follows.
        entry, a request sent at or after edge 4 (block) or 5 (ingress) is
        refused in the same way.
    * - outstanding when the target's ``cfg_active`` falls
-     - SLVERR with R data 0, unless its acknowledge arrived first, valid from
-       the first ``axi_clk`` edge after ``clk`` edge 7 for a block, or 8 for
-       the ingress. A write answered SLVERR this way may or may not have taken
+     - SLVERR with R data 0, valid from the first ``axi_clk`` edge after
+       ``clk`` edge 7 for a block, or 8 for the ingress, unless its
+       acknowledge arrived first. A write answered SLVERR this way may or may not have taken
        effect, and a table write that took effect survives the reset.
    * - taken after the target's STATUS bit reads 1
      - Served normally.
